@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. verification.rst  Tawny-MC test plan and case format
+.. ===========================================================================
+
+########################
+Tawny-MC verification plan
+########################
+
+The block is verified at its ports by one self-checking testbench,
+``tb/tawny_mc_tb.sv``, against vectors that the reference model
+``model/tawny_model.py`` writes into ``tests/cases/``. The testbench plays
+the command source, the residual source, the memory fabric with its frame
+store, the output sink and the APB master. It compares every request word
+and every output word with the model's, in order.
+
+1 Case files
+============
+
+Each case is a folder ``tests/cases/NAME/`` of text files that
+``$readmemh`` reads, one hexadecimal word per line. The generator
+``model/gen_cases.py`` writes them all; they are committed with it.
+
+.. table:: Files of a case
+
+   ============  =====  ========================================================
+   File          Width  Contents
+   ============  =====  ========================================================
+   params.hex    32     Word 0 commands, 1 residual words, 2 requests, 3 output
+                        words, 4 pictures, 5 frame buffers, 6 luma width W,
+                        7 luma height H
+   cmd.hex       64     Command words in order
+   res.hex       64     Residual words in order
+   req.hex       64     ``{8'h00, picture[7:0], req_data[47:0]}`` for each
+                        expected request, ``inst_id`` 0 in the tag
+   pix.hex       64     Expected output words in order
+   pixpos.hex    32     For each output word: [31:28] frame buffer, [27:26] plane
+                        (0 Y, 1 Cb, 2 Cr), [23:12] frame row, [11:0] column of
+                        its first sample in plane samples
+   pic.hex       32     For each picture: [3:0] forward buffer, [7:4] backward
+                        buffer, [11:8] buffer being written
+   fb.hex        64     Initial frame buffers: for each buffer, the luma plane
+                        (W x H bytes, row by row), then the interleaved chroma
+                        plane (W bytes a row, H/2 rows), eight bytes a word,
+                        byte 0 in bits 7 to 0
+   ============  =====  ========================================================
+
+The testbench's fabric serves a request of picture p from the forward or
+backward buffer of p, or from the buffer being written when ``own_frame``
+is set. A field row r of parity q is frame row ``2 r + q``. Each output word
+that the testbench takes is written into its frame buffer at ``pixpos``, so
+a later picture reads what the block produced.
+
+When a testbench instance number other than 0 is used, the tag's top two
+bits of the expected request are replaced by it.
+
+2 Runs
+======
+
+The bench has at most twelve runs, chosen with ``+test=NAME``, together
+under 40 seconds, each with a watchdog.
+
+.. table:: Runs
+
+   ==============  =================================================================
+   Run             What it drives and checks
+   ==============  =================================================================
+   workload        Sustained bidirectional frame-predicted quarter-pel MPEG-4
+                   macroblocks with a fabric at the requested intervals; prints
+                   ``FIGURE mb_cycles N`` and ``FIGURE lanes N``
+   mpeg2           Frame, field, 16x8 and dual prime in frame and field pictures
+   mpeg4           Half-pel with both rounding types, quarter-pel, four vectors,
+                   whole vectors, unrestricted vectors at all four edges
+   gmc             One to three points at 1/2 to 1/16 pel, extreme warps
+   stalls          Random gaps and back-pressure on every valid/ready port and a
+                   fabric with random latency
+   badfabric       A fabric that breaks the beat interval: ``STATUS.DROP`` and
+                   ``DROP_COUNT`` must show it
+   core_reset      Core reset alone in mid-traffic with another instance's beats
+                   on the bus, stale beats counted, an access in the first cycle
+                   after release, ``ref_out`` unbroken
+   apb_reset       APB reset alone in mid-traffic, ENABLE back at 0, accepted
+                   macroblocks finish, an access in the first cycle after release
+   async_reset     Each reset asserted between clock edges with transfers offered:
+                   none is accepted
+   barrier         Consecutive P pictures whose first macroblocks reference the
+                   last ones of the picture before, with the output throttled
+   short_reset     A core reset of four cycles just after a ``clk_apb`` edge; the
+                   core must still be configured
+   regs            Every register, ``apb_pslverr``, ``apb_irq``
+   ==============  =================================================================
