@@ -226,12 +226,14 @@ ISO/IEC 14496-2 clause 7.8.4, in the range -16384 to 16383.
 
 The vectors follow the MB word immediately, forward ones first, each
 direction in the order r = 0, 1, 2, 3. With ``direction`` 0 no vector
-follows and the prediction is zero, so the output is the saturated
-residual. A motion type that does not suit the picture (for example 16x8
-in a frame picture, or a dual prime with direction other than forward)
-sets ``STATUS.CMD_ERROR`` and the macroblock is predicted as ``frame``
-(MPEG-2 in a field picture: ``field``) with its first vector of each
-direction; the vectors that the MB word announced are still consumed.
+follows, the motion type is not checked and the prediction is zero, so the
+output is the saturated residual. Motion types 6 and 7 announce one vector
+per direction and suit no picture. A motion type that does not suit the
+picture (for example 16x8 in a frame picture, or a dual prime with
+direction other than forward) sets ``STATUS.CMD_ERROR`` and the macroblock
+is predicted as ``frame`` (MPEG-2 in a field picture: ``field``) with its
+first vector of each direction; the vectors that the MB word announced are
+still consumed.
 
 .. table:: VECTOR (0x4)
 
@@ -566,7 +568,8 @@ largest of 8, 4, 2 and 1 for which every segment of the block fits a window:
    chroma: span(D[0][0], g) <=  7 and span(D[1][0], g) <=  8
 
 Each segment's window spans the integer positions of its first and last
-pixel, from the smaller to the larger plus one, in each direction.
+pixel, from the smaller to the larger plus one, in each direction. Luma
+segment windows are frame windows in split storage.
 
 5.6 Averages and reconstruction
 -------------------------------
@@ -621,15 +624,19 @@ H - 1) - y + 1``. ``x_word`` is ``clamp(wx, 0, W - 1) >> 3`` for luma and
 ``(2 clamp(wx, 0, Wc - 1)) >> 3`` for chroma. The fetch generator picks the
 interval so that its requests never bring a storage bank more than one
 word a cycle: 2 cycles for a window whose rows alternate between two banks
-and 3 for a window in one bank. ``own_frame`` is set for a forward field
-reference of the opposite parity in the second field of a P frame.
+and 3 for a window in one bank. The interval follows the storage of 5.1,
+however few rows the request keeps. ``own_frame`` is set for a forward
+field reference of the opposite parity in a field picture that has both
+``second_field`` and ``p_picture`` set.
 
 Requests leave in macroblock order. Within a macroblock, the forward
 windows come before the backward ones; within a direction, the luma windows
 in the order of their vectors, then the chroma windows in the same order.
 The windows of each motion type are listed below, with k the vector role.
 A GMC macroblock requests one window for each segment (5.5), block by
-block, row by row and segment by segment from the left.
+block, row by row and segment by segment from the left. Blocks 4 and 5
+request their windows separately, although both read the same interleaved
+rows, so that no window has to be kept from one block to the next.
 
 .. table:: Windows of each motion type, per direction
 

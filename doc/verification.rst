@@ -2,9 +2,9 @@
 .. verification.rst  Tawny-MC test plan and case format
 .. ===========================================================================
 
-########################
+##########################
 Tawny-MC verification plan
-########################
+##########################
 
 The block is verified at its ports by one self-checking testbench,
 ``tb/tawny_mc_tb.sv``, against vectors that the reference model
@@ -52,6 +52,9 @@ a later picture reads what the block produced.
 
 When a testbench instance number other than 0 is used, the tag's top two
 bits of the expected request are replaced by it.
+
+Each run uses the case of its own name, except ``core_reset``, which plays
+``core_reset_a`` until the reset and then ``core_reset_b`` from its start.
 
 2 Runs
 ======

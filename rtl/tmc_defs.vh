@@ -88,8 +88,8 @@
 `define TMC_WIN_W_LO         60
 `define TMC_WIN_W_HI         71
 `define TMC_WIN_H_LO         72
-`define TMC_WIN_H_HI         82
-`define TMC_WIN_W_BITS       83
+`define TMC_WIN_H_HI         83
+`define TMC_WIN_W_BITS       84
 
 // ----------------------------------------------------------------------------
 // Block job, fetch generator to row fetch
@@ -136,6 +136,8 @@
 // GMC positions of one output row, gmc_warp to row fetch
 // ----------------------------------------------------------------------------
 // lane j: x [12:0], fx [16:13], y [29:17], fy [33:30], base 34 j
+// x and y are saturated to -1 .. W-1 and -1 .. H-1 of the plane, which
+// leaves every clamped sample and every window request unchanged.
 `define TMC_GPOS_LANE_W      34
 `define TMC_GPOS_BASE(j)     (34 * (j))
 

@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. design_review.rst  Tawny-MC design review findings and their cover
+.. ===========================================================================
+
+######################
+Tawny-MC design review
+######################
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. Each
+fault that could be shown with a failing case is listed below with its
+severity, the fix now in the design or the reason for none, and the test
+or flow run that covers it. Rows 1 to 8 are the serious findings and rows
+9 to 22 the minor ones. Rows 23 to 25 are later cases found against the
+interface specification, held to the same standard.
+
+The findings and their cover are given in the table below. The last column
+names the planned test, by the run names of the *Tawny-MC verification
+plan* or by the flow stage, and the results are recorded in ``runs/``.
+
+.. table:: Findings
+
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | No. | Finding                                  | Severity | Fix or reason for none                     | Covered by           |
+   +=====+==========================================+==========+============================================+======================+
+   | 1   | The return bus has no ready. A 17-row    | Serious  | Each request carries a beat interval. The  | workload, badfabric  |
+   |     | frame luma window returned one beat a    |          | fetch generator keeps every bank at one    |                      |
+   |     | cycle brings each luma bank 3 words      |          | word a cycle or less (2 cycles for a split |                      |
+   |     | every 2 cycles against one write a       |          | luma window, 3 for a window in one bank),  |                      |
+   |     | cycle, and a 9-row chroma window puts 27 |          | with a three-word staging FIFO for each    |                      |
+   |     | words into one bank in 9 cycles. Staging |          | bank. A beat that finds its FIFO full is   |                      |
+   |     | whole windows would take 10,000 to       |          | dropped whole, counted and flagged.        |                      |
+   |     | 16,500 flip-flops.                       |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 2   | Clamping a window at the picture edge    | Serious  | Only the part of a window inside the       | mpeg4 (all four      |
+   |     | moved it instead of repeating the edge.  |          | picture is requested. The cut rows and     | edges), gmc          |
+   |     | MPEG-4 macroblock (0,0) with quarter-pel |          | columns are kept in the slot table, cut    |                      |
+   |     | vector (-10,-6) needs window columns -3  |          | columns take the edge sample and the edge  |                      |
+   |     | to -1 equal to column 0. A window moved  |          | row is repeated at the row fetch, before   |                      |
+   |     | to (0,0) predicts all 256 luma samples 3 |          | mirroring.                                 |                      |
+   |     | columns and 2 rows off.                  |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 3   | A core reset alone lost the              | Serious  | The instance number comes from the         | core_reset,          |
+   |     | configuration, so the instance tagged    |          | ``inst_id`` tie-off pins. The register     | apb_reset            |
+   |     | its requests as instance 0 and collided  |          | file sends its whole configuration after   |                      |
+   |     | with a live neighbour. An APB reset      |          | either reset, and the core accepts no      |                      |
+   |     | during a handshake could load a word of  |          | command and issues no request until it has |                      |
+   |     | mixed bits.                              |          | arrived. Handshake holding registers have  |                      |
+   |     |                                          |          | no reset.                                  |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 4   | ASAP7 has no scan flip-flop with an      | Serious  | Port handshake flip-flops and the capture  | async_reset, on RTL  |
+   |     | asynchronous clear. A reset asserted     |          | enable are DFFASRHQNx1 behind a scan       | and netlist          |
+   |     | between edges with ``cmd_valid`` and     |          | multiplexer, cleared at once by the        |                      |
+   |     | ``cmd_ready`` high completes a transfer  |          | synchronized reset. Every other control    |                      |
+   |     | at the same edge that clears the FIFO,   |          | flip-flop resets synchronously, and each   |                      |
+   |     | and the command is lost.                 |          | clock runs at least 4 cycles in reset.     |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 5   | Legal GMC warps can have footprints      | Serious  | The warp generator cuts each block row     | gmc                  |
+   |     | wider than a beat or larger than a slot. |          | into segments until every segment window   |                      |
+   |     | Two points zooming 4x give 30 x 30       |          | fits one beat and one slot. The throughput |                      |
+   |     | samples for one 8x8 block, up to 5 words |          | target does not cover such warps.          |                      |
+   |     | a row and 150 words.                     |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 6   | A stage of 600 ps of logic leaves no     | Serious  | Logic is planned at 500 ps a stage and 450 | placement run        |
+   |     | room for wire. Into a clock-gate enable  |          | ps into a clock-gate enable, from the      | (timing at SS)       |
+   |     | only 943 - 30 - 111 - 67 - 56 - 25 - 630 |          | stage budget of the block specification,   |                      |
+   |     | = 24 ps remain.                          |          | section 10.1.                              |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 7   | The regions did not match their loads.   | Serious  | The residual pair moved into the SRAM row  | placement run        |
+   |     | The lane band started at 67%, the        |          | and the fetch generator into the return    | (density by region)  |
+   |     | control band at 64% and the return band  |          | band. The lane band is 68 um and the       |                      |
+   |     | at 22%.                                  |          | control band 27 um, in an outline of about |                      |
+   |     |                                          |          | 122 x 155 um.                              |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 8   | Clock insertion from the corner pin did  | Serious  | The tree uses SLVT BUFx12-class buffers    | clock tree run       |
+   |     | not close in RVT (about 450 ps against   |          | and clock gates named for it alone, with   |                      |
+   |     | 350), and early SRAM clocks used half of |          | clock wire on M5 to M7. SRAM clocks are    |                      |
+   |     | the 80 ps skew.                          |          | taken about 22 ps early.                   |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 9   | ``RETURN_QUIET`` must cover the fabric's | Minor    | The integration notes require every beat   | core_reset (stale    |
+   |     | worst-case return latency, which the     |          | within 512 core cycles of its request, the | beats counted)       |
+   |     | plan did not state.                      |          | reset value of ``RETURN_QUIET``.           |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 10  | At ``LANES`` = 10 four instances would   | Minor    | None needed in this build of 8 lanes. The  | None (no 10-lane     |
+   |     | ask 208 beats in 205 cycles.             |          | integration notes state that the bus, not  | build)               |
+   |     |                                          |          | the lanes, limits a row of 10-lane         |                      |
+   |     |                                          |          | instances.                                 |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 11  | MPEG-4 encoders alternate                | Minor    | Picture parameters travel with each        | mpeg4 (both rounding |
+   |     | ``vop_rounding_type`` between P-VOPs,    |          | macroblock.                                | types)               |
+   |     | and the next fetch overlaps the current  |          |                                            |                      |
+   |     | macroblock, so a global rounding setting |          |                                            |                      |
+   |     | would be applied to the wrong            |          |                                            |                      |
+   |     | macroblocks.                             |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 12  | After a core reset the command and       | Minor    | The sources must restart at a picture      | core_reset           |
+   |     | residual sources cannot resume in the    |          | start, as the interface specification and  |                      |
+   |     | middle of a picture.                     |          | the integration notes state.               |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 13  | A write acknowledged just before a core  | Minor    | No write-one command crosses to the core.  | core_reset, regs     |
+   |     | reset can be applied twice, once before  |          | The configuration holds levels only.       |                      |
+   |     | and once in the configuration sent       |          |                                            |                      |
+   |     | again.                                   |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 14  | Reading chroma component by component    | Minor    | None needed. With blocks computed in       | workload             |
+   |     | would need 54 row reads in the 36 cycles |          | output order, blocks 4 and 5 each read     |                      |
+   |     | that the plan allowed.                   |          | their 9 rows again, which takes 54 cycles  |                      |
+   |     |                                          |          | with both chroma banks and stays within    |                      |
+   |     |                                          |          | the 256-cycle budget.                      |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 15  | Field and dual-prime prediction can put  | Minor    | None. The target covers frame prediction   | mpeg2 (function      |
+   |     | two windows into one bank and take up to |          | only, and the block specification says so. | only)                |
+   |     | 1.6 times as long.                       |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 16  | A B-VOP direct macroblock with four      | Minor    | None. The integration notes state the bus  | mpeg4 (function      |
+   |     | vectors in each direction needs 90       |          | load.                                      | only)                |
+   |     | beats, beyond the row's bus if every     |          |                                            |                      |
+   |     | instance needs it at once.               |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 17  | MPEG-4 vectors need rebuilding from      | Minor    | The command carries the median predictor,  | mpeg4                |
+   |     | motion_code, motion_residual and f_code  |          | and the vector decoder applies the range   |                      |
+   |     | with range wrap, around a median         |          | wrap of both standards.                    |                      |
+   |     | predictor from neighbours that live      |          |                                            |                      |
+   |     | upstream.                                |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 18  | GMC chroma cannot be interpolated at     | Minor    | GMC chroma is warped per pixel with its    | gmc                  |
+   |     | half-pel like the other MPEG-4 chroma.   |          | own offsets and shift.                     |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 19  | The early SRAM clock helps the read path | Minor    | Accepted. The 22 ps is charged to those    | clock tree run,      |
+   |     | but takes setup from the address, enable |          | paths in the routed timing.                | routing run          |
+   |     | and write data paths.                    |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 20  | The -20 ps minimum input delay on        | Minor    | The wire to the mid-width register gives   | routing run (hold at |
+   |     | ``ref_in`` asks about 42 ps from pin to  |          | part of it and hold buffers the rest.      | FF), abutment check  |
+   |     | register at FF on all 265 bits.          |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 21  | The SRAM Liberty charges 1.345 pJ a      | Minor    | The SRAM wrappers gate each port's clock   | IR run               |
+   |     | clock edge, about 5.7 mW an SRAM clocked |          | with its enable.                           |                      |
+   |     | every cycle, and the 1.5 mW of each SRAM |          |                                            |                      |
+   |     | is added on top.                         |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 22  | A driving cell on the clock in the SDC   | Minor    | The Liberty views are written from an SDC  | Liberty check        |
+   |     | that writes the Liberty views adds about |          | without a driving cell on the clock.       |                      |
+   |     | 25 ps to every arc.                      |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 23  | Two fetches into one bank's staging FIFO | Serious  | The fabric contract (interface             | badfabric, and the   |
+   |     | overflow it when the fabric interleaves  |          | specification, section 7.2) requires       | drop rule in every   |
+   |     | the beats of two requests or packs them  |          | answers in order, no interleaving and at   | run                  |
+   |     | closer than their intervals.             |          | least 3 cycles between requests. A beat    |                      |
+   |     |                                          |          | that finds its FIFO full is dropped and    |                      |
+   |     |                                          |          | flagged.                                   |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 24  | The first fetch of a picture can read    | Serious  | The PICTURE barrier of the interface       | barrier              |
+   |     | reference pixels that the previous       |          | specification, section 3.2, with the write |                      |
+   |     | picture has not yet written.             |          | ordering stated in the integration notes.  |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 25  | A core reset shorter than an APB cycle   | Serious  | The core raises a configuration-needed     | short_reset          |
+   |     | can be missed by the register file,      |          | level, not a pulse, held until the         |                      |
+   |     | which then never sends the               |          | configuration arrives (interface           |                      |
+   |     | configuration, and ``cmd_ready`` stays   |          | specification, section 2.1).               |                      |
+   |     | low for ever.                            |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -1,0 +1,237 @@
+.. ===========================================================================
+.. integration.rst  Tawny-MC notes for SoC integration
+.. ===========================================================================
+
+##########################
+Tawny-MC integration notes
+##########################
+
+The gateway places four ``tawny_mc`` macros side by side in one row, below
+the memory fabric and above the end of the chip's clock spine. The
+instances share one reference return bus, which enters each instance on its
+west edge, passes one register and leaves on its east edge into the next
+instance. Everything else (commands, residuals, requests, output, APB and
+scan) is connected to each instance on its own. The ports and their
+behaviour are defined in the *Tawny-MC interface specification*, and the
+floorplan and budgets in the *Tawny-MC block specification*.
+
+1 Row of four instances
+=======================
+
+1.1 Placement and instance numbers
+----------------------------------
+
+The instances abut without a channel. Every return bit sits at the same y
+and on the same layer on both edges (y 2 to 21 um, M4 and M6), so
+``ref_out_*`` of one instance meets ``ref_in_*`` of its east neighbour
+directly. Each instance is given its number on the ``inst_id`` pins, which
+the SoC ties off as below.
+
+.. table:: Instance numbers
+
+   ========  ============  ===============================================
+   Instance  ``inst_id``   Return bus
+   ========  ============  ===============================================
+   0         2'b00         ``ref_in_*`` driven by the fabric
+   1         2'b01         ``ref_in_*`` from instance 0
+   2         2'b10         ``ref_in_*`` from instance 1
+   3         2'b11         ``ref_in_*`` from instance 2, ``ref_out_*`` open
+   ========  ============  ===============================================
+
+The tie-offs must be static. No reset changes the instance number, and the
+tag of every request and beat carries it.
+
+1.2 Return bus
+--------------
+
+Each instance registers every beat once and drives it unchanged on
+``ref_out_*`` in the next cycle, whether or not it captures it, and also
+while its core is in reset. A beat driven by the fabric therefore reaches
+instance k after k cycles. The pass-through register has no reset, so the
+row keeps its return path while any one instance is held in reset.
+
+The bus between neighbours is budgeted at 330 ps on each side, with at
+most 20 ps between the ``clk_core`` pins of neighbouring instances. The
+two-instance check of the hand-off (section 6) covers this joint at SS and
+FF. The fabric's own drive into instance 0 must meet the ``ref_in_*``
+input budget.
+
+1.3 Port timing
+---------------
+
+The SoC drives and loads every other port within the budgets of the
+*Tawny-MC block specification*, section 10.2, which assume BUFx4_ASAP7_75t_R
+drivers and 10 fF loads. Every output of the block is driven by a
+flip-flop, and no input reaches an output without passing a register.
+
+2 Memory fabric contract
+========================
+
+2.1 Requests and beats
+----------------------
+
+Each request asks for one window of one reference picture. The fabric
+answers it with one beat for each row, in row order, tagged with the
+request's tag. Requests of one instance may be taken at any rate. For the
+beats of each instance, measured at that instance's ``ref_in_*`` pins, the
+fabric must keep the rules below.
+
+.. table:: Return rules for the beats of one instance
+
+   ==============================  ===========================================================
+   Rule                            Value
+   ==============================  ===========================================================
+   Order                           Requests are answered in the order issued
+   Interleaving                    The beats of two requests never interleave
+   Beat interval                   Consecutive beats of one request at least ``interval`` + 1
+                                   cycles apart (request bits 39:38)
+   Gap between requests            First beat at least 3 cycles after the last beat of the
+                                   request before
+   Return latency                  Every beat within 512 core cycles of its request
+   ==============================  ===========================================================
+
+Beats of different instances may interleave freely on the bus, one beat a
+cycle, as long as each instance's own beats keep these rules. The latency
+counts from the cycle in which the request is taken at ``req_*`` to the
+cycle in which the beat reaches the instance's ``ref_in_*`` pins, so it
+includes the pass-through cycles of the instances to the west.
+
+The latency limit equals the reset value of ``RETURN_QUIET``, 512 core
+cycles. After a core reset of one instance, its fetch generator waits that
+long before its first request, so every beat of a request issued before the
+reset has arrived and been dropped as stale. If the SoC's fabric cannot
+meet 512 cycles, software must write its worst-case latency into
+``RETURN_QUIET`` before any core reset. The register keeps its value
+through a core reset. A beat that breaks the interval or gap rules can find
+its staging FIFO full. It is then dropped and flagged, its window never
+completes, and the instance stalls until a core reset.
+
+2.2 Picture barrier and write ordering
+--------------------------------------
+
+The reconstructed words leave at ``pix_*`` and are written into the frame
+store by the SoC. After a PICTURE command, an instance issues no request
+for the new picture until every reconstructed word of the earlier pictures
+has been taken at ``pix_*``. A request issued after that point must see
+every word taken at ``pix_*`` before it. A write path that buffers words
+must therefore deliver them to the frame store ahead of any later read of
+the same addresses. Without this, the first macroblocks of a picture can
+read reference pixels of the previous picture that are not yet written.
+
+2.3 Bus load
+------------
+
+The beats of one macroblock, for the cases that set the bus load, are
+listed below.
+
+.. table:: Return beats per macroblock
+
+   ================================================  =====  ======  =====
+   Macroblock                                        Luma   Chroma  Total
+   ================================================  =====  ======  =====
+   Bidirectional, frame prediction (2 x 17, 2 x 9)   34     18      52
+   B-VOP direct, four vectors in each direction      72     18      90
+   ================================================  =====  ======  =====
+
+At the target of 256 cycles a macroblock, four instances with
+bidirectional macroblocks load the bus for 4 x 52 = 208 of every 256
+cycles. Four instances that all need B-VOP direct macroblocks at the same
+time would ask 360 beats in 256 cycles, so the row serves that rate only
+while not every instance needs it at once. A build with 10 lanes would
+scale the target to 205 cycles, and four such instances would ask 208
+beats in 205 cycles. In a row of 10-lane instances the shared bus, not the
+lanes, sets the throughput.
+
+3 Clocks and resets
+===================
+
+``clk_core`` enters at the south-west corner of each instance, where the
+chip's spine ends below the row. The block's own tree adds at most 350 ps
+of insertion delay and 80 ps of skew. The clock arrivals at the corner
+pins of neighbouring instances must be within 20 ps of each other. The
+Liberty
+views carry no driving cell on the clock, so the chip's own clock driver
+is timed by the chip. The clocks are listed below.
+
+.. table:: Clocks
+
+   ========  ==========================  ============  =========================
+   Clock     Pin                         Functional    Scan shift
+   ========  ==========================  ============  =========================
+   clk_core  South edge, west corner     943 ps        10 ns
+   clk_apb   South edge                  5.0 ns        10 ns
+   ========  ==========================  ============  =========================
+
+``clk_apb`` is asynchronous to ``clk_core``. ``rst_core_n`` and
+``rst_apb_n`` may be asserted at any time and are released through
+synchronizers inside the block. Each clock must run for at least 4 of its
+cycles while its reset is asserted. What a reset of one domain alone does
+is given in the *Tawny-MC interface specification*, section 2.1. After a
+core reset of one instance, its command and residual sources must restart
+at a picture start. The fabric may go on returning beats to a core in
+reset, and the other instances go on working.
+
+4 Power
+=======
+
+The block's supply pins are its M7 straps. The chip's M8 straps must cross
+them, and the block's IR analysis assumes a feed point at each crossing
+with M8 straps every 20 um over the block. The limit of 3% static drop a
+rail is the block's own share, from the M7 pins down. The chip's grid on
+M8 and M9 must be budgeted separately, because the two drops add.
+The analysis takes each of the eight SRAMs at 1.5 mW on top of the clock
+energy in its Liberty, so the SRAM share is a bound from above. The block's
+total power follows from the activity of the workload run and is not yet
+known.
+
+5 Scan
+======
+
+The block has 16 scan chains, shifted at 100 MHz with both clocks at 10 ns.
+Chain 15 holds the APB-domain flip-flops and chains 0 to 14 the core's.
+Every clock gate is open while ``scan_en`` is high. The scan ports are
+listed below.
+
+.. table:: Scan ports
+
+   =============  =====  ============================================================
+   Port           Width  Use
+   =============  =====  ============================================================
+   scan_en        1      Shift enable, low in functional mode
+   scan_mode      1      Scan mode, bypasses the reset synchronizers, low in
+                         functional mode
+   scan_in        16     Chain inputs
+   scan_out       16     Chain outputs, low in functional mode
+   =============  =====  ============================================================
+
+The chain lengths follow from scan insertion and are delivered with the
+netlist.
+
+6 Hand-off views
+================
+
+The block is delivered as the views below, all built by ``make`` from the
+repository. Each view stands only once the run named beside it is
+recorded in ``runs/``.
+
+.. table:: Hand-off views
+
+   ===========================  ==========================================  ======================
+   View                         Contents                                    Depends on
+   ===========================  ==========================================  ======================
+   GDS                          Layout of ``tawny_mc``                      Routing run
+   LEF                          Outline, pins, blockages on M1 to M7,       Routing run
+                                M7 supply pins
+   Liberty SS, TT and FF        Boundary timing, every arc within 10 ps     Routing run, Liberty
+                                of the extracted timing                     check
+   Netlist                      Verilog of the routed block, scan chains    Routing run
+   SPEF                         Extracted parasitics                        Routing run
+   SDC                          Constraints of both modes                   None
+   Two-instance check           Setup and hold across the abutted return    Liberty views
+                                bus at SS and FF, 20 ps between the clock
+                                pins
+   ===========================  ==========================================  ======================
+
+The outline, the pin positions, the chain lengths and the power figures
+are fixed only when these runs are done. The results are recorded in
+``runs/``, and the sign-off state of the block is stated in the README.

@@ -1,0 +1,515 @@
+.. ===========================================================================
+.. specification.rst  Tawny-MC block specification and physical plan
+.. ===========================================================================
+
+############################
+Tawny-MC block specification
+############################
+
+1 Design
+========
+
+Tawny-MC is the motion compensation unit of a broadcast gateway SoC. It
+takes macroblock commands and residuals, rebuilds the motion vectors,
+fetches the reference windows that they point to from the SoC memory
+fabric, interpolates them and delivers reconstructed 8-bit pixels. It
+serves MPEG-2 (frame, field, 16x8 and dual-prime prediction at half-pel)
+and MPEG-4 Part 2 (half-pel with rounding control, quarter-pel, four
+vectors per macroblock, unrestricted vectors and global motion compensation
+with one to three warping points). The block is hardened as one flat ASAP7
+macro, ``tawny_mc``, and the SoC places four of them in a row, together
+sized for 64 HD channels.
+
+The ports, commands, arithmetic and registers are defined in the *Tawny-MC
+interface specification*, the unit boundaries in the *Tawny-MC unit-level
+description*, and the tests in the *Tawny-MC verification plan*. This
+document gives the sizes, budgets and physical plan behind them.
+
+The main figures of the block are listed below.
+
+.. table:: Main figures
+
+   ====================  =======================================================
+   Item                  Value
+   ====================  =======================================================
+   Core clock            ``clk_core``, 1.06 GHz (943 ps) at SS, 0.63 V, 100 C
+   APB clock             ``clk_apb``, 200 MHz, asynchronous to the core
+   Scan shift            100 MHz on both clocks
+   Lanes                 ``LANES`` = 8 (6 to 10 accepted)
+   Throughput target     256 cycles for a bidirectional frame-predicted
+                         quarter-pel macroblock at 8 lanes
+   Standard cells        about 50,000 (estimate)
+   SRAMs                 eight ``fakeregfile_128x64``, 128 x 64 bits, 1R1W
+   Outline               about 122 x 155 um (estimate)
+   ====================  =======================================================
+
+``LANES`` is 8 in this build. One lane serves each column of an 8x8 block,
+so a block is computed in a single pass of its rows. Cycles per macroblock,
+and with them the gateway's channel count, scale inversely with the lane
+count.
+
+2 Units and pipeline
+====================
+
+The core consists of the units below. The cell counts are estimates for
+``LANES`` = 8 and will be replaced by the figures of the trial synthesis.
+
+.. table:: Units and estimated cell counts
+
+   ======================  ====================================================  ==========
+   Unit                    Function                                              Cells
+   ======================  ====================================================  ==========
+   tmc_cmd_parser          Command FIFO, picture state, macroblock sequencing    2,000
+   tmc_vector_decoder      MPEG-2 and MPEG-4 vector reconstruction with range    3,000
+                           wrap, predictors, dual prime, chroma vectors
+   tmc_gmc_warp            Warp setup for one to three points, per-pixel         4,000
+                           positions, segment windows
+   tmc_fetch_gen           Windows, edge clamping, slot allocation, beat         3,000
+                           interval, request queue
+   tmc_ref_capture         Pass-through register, tag match, slot table,         2,500
+                           staging FIFOs, SRAM writes
+   tmc_row_fetch           SRAM read sequencing, edge-row repeat, row            3,000
+                           registers, mirroring, tap distribution
+   tmc_lane (x 8)          8-tap horizontal and vertical filters, half-pel and   3,500 each
+                           quarter-pel averages, GMC bilinear
+   tmc_recon               Bidirectional and dual-prime averages, residual add,  2,500
+                           saturation, output FIFO
+   tmc_resid_buf           Residual input and its two SRAMs                      800
+   tmc_apb_regs            APB3 register file, handshakes to the core            1,500
+   Total                                                                         about 50,000
+   ======================  ====================================================  ==========
+
+Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a
+wrapper (``tmc_sram_1r1w``, ``tmc_clock_gate``, ``tmc_sync`` and
+``tmc_reset_sync``).
+
+The lanes take one window row a cycle. Each lane filters its row
+horizontally and pushes the result into a vertical delay line of eight
+rows, one for each direction. Forward and backward rows alternate cycle by
+cycle, so the reconstruction averages a pair of predicted rows as they
+arrive and needs no prediction buffer. Picture parameters travel with each
+macroblock, because the fetch of the next macroblock overlaps the
+interpolation of the current one.
+
+Every stage is planned for 500 ps of logic (section 10.1). Every lane stage
+is registered. The row register and the tap distribution form a stage of
+their own, because their wires span the whole lane array. No SRAM output
+feeds logic other than the row register multiplexer.
+
+3 Memories
+==========
+
+3.1 SRAMs
+---------
+
+The eight SRAMs are ``fakeregfile_128x64`` cells of 8.36 x 33.6 um. A word
+holds eight samples or four 16-bit residuals. Every write is a whole word,
+so the bit mask is tied high. The instances are listed below.
+
+.. table:: SRAM instances
+
+   ============================================  ===============================================
+   Instances                                     Contents
+   ============================================  ===============================================
+   u_sram_luma_fwd_top, u_sram_luma_fwd_bot      Forward luma windows, top-field and
+                                                 bottom-field rows
+   u_sram_luma_bwd_top, u_sram_luma_bwd_bot      Backward luma windows, by field parity
+   u_sram_chroma_fwd, u_sram_chroma_bwd          Chroma windows, Cb and Cr interleaved, one
+                                                 SRAM for each direction
+   u_sram_resid_0, u_sram_resid_1                Residuals of two macroblocks, samples 0 to 3
+                                                 and 4 to 7 of each row
+   ============================================  ===============================================
+
+Storing the two field parities of the luma windows in separate banks
+follows *A Block-Level Pipeline MPEG-2 Decoder*, section 3.4.3, so a field
+prediction reads one bank and a frame prediction reads both.
+
+3.2 Window slots
+----------------
+
+Each window bank of 128 words is divided into 4 slots of 32 words, so that
+the fetch for up to three macroblocks ahead can overlap the interpolation
+of the current one. A window row is stored in 3 words, because a row of up
+to 17 samples that starts anywhere within a word spans at most 7 + 17 = 24
+bytes. A chroma row of 9 samples is 18 interleaved bytes from an even
+offset of at most 6, which also fits 24 bytes. A slot therefore holds 10
+rows (30 words), and the word address is ``32 slot + 3 row + word``.
+
+A 17x17 window would need 51 words in one bank. Split by row parity over
+the two banks of its direction, it puts at most 9 rows (27 words) into
+each. The largest windows of each kind are listed below.
+
+.. table:: Rows of the largest windows in one bank
+
+   ================================================  ==========  ========  ============  =====
+   Window                                            Samples     Storage   Rows a bank   Words
+   ================================================  ==========  ========  ============  =====
+   MPEG-2 frame, MPEG-2 field picture, MPEG-4 1MV    17 x 17     split     9             27
+   MPEG-2 field vector or dual prime, frame picture  17 x 9      single    9             27
+   16x8, four_vector block                           17 x 9      split     5             15
+   GMC luma segment                                  17 x 20     split     10            30
+   Chroma                                            9 x 9       single    9             27
+   GMC chroma segment                                9 x 10      single    10            30
+   ================================================  ==========  ========  ============  =====
+
+The GMC limits of the *Tawny-MC interface specification*, section 5.5, are
+chosen so that every segment window fits a slot in this way.
+
+The residual buffer holds two macroblocks of 6 blocks, 8 rows and 2 words
+each, 192 words in all. Split by column half over its two SRAMs, it uses 96
+words of each and gives all eight residuals of a row in one read.
+
+4 Return pacing and staging
+===========================
+
+The return bus has no ready, so the block paces its own beats. Each request
+carries a beat interval, and the fabric keeps the beats of one request at
+least that far apart. A beat carries one window row and is written into one
+bank as 2 or 3 words, and a bank takes one word a cycle. The fetch
+generator picks the intervals below, so that no bank is offered more than
+one word a cycle.
+
+.. table:: Beat intervals
+
+   ==================================  ========  =================================
+   Window                              Interval  Words offered to one bank
+   ==================================  ========  =================================
+   Split luma (rows alternate banks)   2 cycles  3 every 4 cycles
+   Single luma or chroma (one bank)    3 cycles  3 every 3 cycles
+   ==================================  ========  =================================
+
+Each of the six window banks has a staging FIFO of three words, which holds
+one beat while its words are written. The fabric leaves at least 3 cycles
+between the last beat of one request and the first of the next, so the
+FIFO has drained before a new window can reach the same bank. The full
+contract and the drop rule for a beat that finds its FIFO full are given in
+the *Tawny-MC interface specification*, section 7.2.
+
+At these intervals the fetch of a bidirectional frame-predicted macroblock
+takes about 124 cycles. For each direction, 17 luma beats at 2 cycles and 9
+chroma beats at 3 cycles, each request starting 3 cycles after the last
+beat of the one before, take 62 cycles. This is an estimate that assumes
+the fabric returns every beat at the requested interval.
+
+5 Throughput
+============
+
+Blocks are computed in output order, 0 to 5, with one lane for each
+column. The row sequence of each prediction is given in the *Tawny-MC
+unit-level description*, section 2.1. A quarter-pel luma block steps
+through 15 window rows for each direction, three above and four below its
+eight output rows for the 8-tap filter. Rows beyond the 17x17 window are
+mirrored back into it, so they are read again from the window and never
+fetched. A half-pel chroma block reads 9 rows for each direction.
+
+Each row is read as three words from one bank over three cycles, and reads
+of different banks overlap. The four luma banks are visited in turn
+(forward and backward alternate, and so do the two parities), so each is
+read for 3 of every 4 cycles and the lanes receive one row a cycle. Chroma
+has only two banks, so a chroma row takes 1.5 cycles on average. Cb and Cr
+share each stored row, but blocks 4 and 5 are computed one after the
+other, so each reads the rows again.
+
+The budget for a bidirectional frame-predicted quarter-pel macroblock at
+``LANES`` = 8 is given below.
+
+.. table:: Cycle budget, bidirectional frame-predicted quarter-pel macroblock
+
+   ==================================================  ==========  ======
+   Part                                                Rows        Cycles
+   ==================================================  ==========  ======
+   Luma blocks 0 to 3, 15 rows x 2 directions each     120         120
+   Chroma blocks 4 and 5, 9 rows x 2 directions each   36          54
+   Block changes, about 2 cycles each                              12
+   Total, against the target of 256                                186
+   ==================================================  ==========  ======
+
+The total is an estimate until the workload run of the *Tawny-MC
+verification plan* measures it. It leaves about 70 cycles (27%) of margin,
+and the fetch of about 124 cycles (section 4) stays ahead of it. Field and
+dual-prime predictions that put two windows into one bank, GMC warps that
+are cut into segments, and B-VOP direct macroblocks with four vectors in
+each direction take longer, and the target does not cover them.
+
+6 Clocks, resets, crossings and test
+====================================
+
+6.1 Clocks
+----------
+
+``clk_core`` clocks the whole core and ``clk_apb`` only the register file.
+The clocks of each mode are listed below.
+
+.. table:: Clocks
+
+   ========  ===========  ===========  ===========================================
+   Clock     func         shift        Sinks
+   ========  ===========  ===========  ===========================================
+   clk_core  943 ps       10 ns        Core flip-flops, clock gates, SRAM clocks
+   clk_apb   5.0 ns       10 ns        Register file, APB side of the handshakes
+   ========  ===========  ===========  ===========================================
+
+6.2 Resets
+----------
+
+``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
+through ``tmc_reset_sync`` (two stages) in their own domain. ``scan_mode``
+bypasses both synchronizers. Each clock must run for at least 4 cycles
+while its reset is asserted, because every flip-flop except the port
+handshake flip-flops resets synchronously. What a reset of one domain alone
+does at the ports is given in the *Tawny-MC interface specification*,
+section 2.1.
+
+ASAP7 has no scan flip-flop with an asynchronous clear. Without one, a
+reset asserted between edges while ``cmd_valid`` and ``cmd_ready`` are high
+would complete a transfer at the same edge that clears the command FIFO,
+and the command would be lost. The flip-flops behind ``cmd_ready``,
+``res_ready``, ``req_valid``, ``pix_valid``, ``apb_pready`` and the beat
+capture enable are therefore DFFASRHQNx1 cells behind a scan multiplexer,
+cleared directly by the synchronized reset. Datapath registers, the
+pass-through register and the handshake holding registers have no reset.
+
+6.3 Crossings
+-------------
+
+Configuration moves from the APB domain to the core, and status moves
+back, through four-phase request and acknowledge handshakes. The request
+and acknowledge pass ``tmc_sync`` two-flop synchronizers. The holding
+register of each handshake has no reset and is stable while the request is
+high, so a reset of either side never creates a transfer or a mixed word.
+After a core reset the core raises a configuration-needed level, which the
+register file sees however short the reset was. These are the only
+crossings. ``inst_id`` is static and needs no synchronizer.
+
+6.4 Test
+--------
+
+The block has full scan. Every flip-flop except the reset synchronizer
+stages is a scan flip-flop (SDFHx1, or a multiplexer ahead of DFFASRHQNx1)
+on one of 16 chains, stitched after placement. Chain 15 holds the APB
+domain and chains 0 to 14 the core. Register groups of at least 16 bits
+with a load enable are clocked through ``tmc_clock_gate`` (an ICGx cell),
+whose test enable is ``scan_en``, so every gate is open in shift. The SRAM
+wrappers gate each port's clock with its enable.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is sized for 53% starting utilization, counting the standard
+cells of the scan netlist and the SRAMs over the core area. The eight SRAMs
+cover 8 x 8.36 x 33.6 = 2,250 um². About 50,000 cells at an assumed mean of
+0.155 um² cover about 7,750 um². Together they ask about 18,900 um², which
+at a height of 1.27 times the width gives about 122 um wide and 155 um
+tall. The outline is fixed from the trial synthesis at RTL freeze.
+
+7.2 Regions
+-----------
+
+The data flow runs from south to north, so the regions are stacked in that
+order. They guide placement and are not fences. The regions are listed
+below.
+
+.. table:: Regions
+
+   ===================  ===========  ==========================================================
+   Region               y (um)       Contents
+   ===================  ===========  ==========================================================
+   Return band          0 to 24      Pass-through register at mid-width, tag match, slot table,
+                                     staging FIFOs and fetch generator, with the register file
+                                     at the west end near the APB pins
+   SRAM row             24 to 60     Eight SRAMs in four pairs (7.3)
+   Lane band            60 to 128    Row registers and tap distribution along the south edge,
+                                     lanes 0 to 7 from west to east, reconstruction at the east
+                                     end above the residual pair
+   Control and output   128 to 155   Command parser, vector decoder and GMC warp in the west
+                                     half, request queue and output FIFO near their pins
+   ===================  ===========  ==========================================================
+
+The residual words run from their pins down the east side to the residual
+pair, and the reconstructed pixels run up to the output pins, each through
+a register stage at both ends.
+
+7.3 SRAM pairs
+--------------
+
+The SRAMs stand in four pairs along the SRAM row, from west to east:
+forward luma, chroma, backward luma and residual. A ``fakeregfile_128x64``
+has all its pins on one long side, with the read data at one end and the
+addresses, enables and clocks at the other. The west SRAM of each pair is
+placed R180 and the east one MX, so the two pin sides face each other
+across a 10 um channel, read data faces north towards the lanes and the
+write controls face south towards the capture. The backs of neighbouring
+pairs are placed close together. Each pair is 2 x 8.36 + 10 = 26.7 um
+wide, so the four pairs take about 107 um of the width.
+
+7.4 Pins
+--------
+
+Each interface sits on one edge, as listed below.
+
+.. table:: Pin edges
+
+   =====  ===============================================================  ====
+   Edge   Ports                                                            Pins
+   =====  ===============================================================  ====
+   North  ``cmd_*``, ``req_*``, ``res_*``, ``pix_*``, in that order from   248
+          west to east
+   West   ``ref_in_*``, y 2 to 21 um, alternately on M4 and M6             265
+   East   ``ref_out_*``, each bit at the y and layer of its input          265
+   South  ``clk_core`` at the west corner, ``rst_core_n``, APB, scan,      122
+          ``inst_id``
+   =====  ===============================================================  ====
+
+Signals are routed on M2 to M7. M8 and M9 are left to the chip's grid.
+
+8 Clock plan
+============
+
+The ``clk_core`` pin is on the south edge at the west corner, where the
+chip's clock spine ends below the row. An M7 trunk runs from the pin to the
+die centre and feeds a balanced tree. The tree uses SLVT BUFx12-class
+buffers and SLVT clock gates, named for the tree alone, so that the
+flip-flops are not forced to SLVT and the SLVT share stays within its
+limit. Clock wire is planned on M5 to M7. The targets and the plan's
+estimates are listed below.
+
+.. table:: Clock targets
+
+   ===============================  =====================  ======================
+   Item                             Target                 Estimate
+   ===============================  =====================  ======================
+   Insertion delay from the pin     at most 350 ps         about 315 ps (SLVT),
+                                                           about 450 ps in RVT
+   Skew over every sink             at most 80 ps          to be measured
+   SRAM clock pins                  about 22 ps early      to be measured
+   SLVT share                       at most 28% of cells   to be measured
+   ===============================  =====================  ======================
+
+The farthest sinks are the output registers at the north-east corner and
+the residual pair at the east end of the SRAM row. Every instance has the same tree, so
+abutted instances see the same latency at their return registers.
+
+The SRAM clock pins are taken off the tree about 22 ps ahead of their
+neighbours. The SRAM needs 50 ps of hold at FF, the hold uncertainty is
+8 ps and the launching flip-flop gives 36 ps of clock-to-output, which
+leaves 50 + 8 - 36 = 22 ps to be covered. The early clock also helps the
+read path, and the address, enable and write data paths pay for it in
+setup.
+
+9 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. M8 and M9 carry the chip's grid. The SRAM supply pins
+on M4 are strapped by M5 over each SRAM.
+
+The static IR analysis feeds the grid at the crossings of the M7 straps
+with the chip's M8 straps, at the pitch stated in the *Tawny-MC
+integration notes*, and not along the whole M7 pin. It takes each SRAM at
+1.5 mW, which the power check adds to the clock energy of the SRAM's
+Liberty (1.345 pJ an edge, about 5.7 mW when both ports are clocked every
+cycle), so the SRAM figure is a bound from above. The limit of 3% a rail is
+the block's own share of the chip's drop.
+
+10 Timing budgets
+=================
+
+10.1 Stage budget
+-----------------
+
+The logic of one stage is derived at SS from the budget below. Derates are
+5% on cells and nets and 10% on the SRAMs, whose model is typical only.
+
+.. table:: Stage budget at SS
+
+   ==========================================  ===============  ====================
+   Item                                        Flip-flop (ps)   Clock-gate enable
+                                                                (ps)
+   ==========================================  ===============  ====================
+   Period                                      943              943
+   Setup uncertainty                           -30              -30
+   Clock-to-output, SDFHx1                     -111             -111
+   Setup of the endpoint                       -33              -67
+   Gate clocked one tree stage earlier (est.)                   -56
+   OCV on the unshared clock path              -25              -25
+   Skew allowance                              -80              -80
+   Logic, derated 5%                           -525 (500)       -473 (450)
+   Left for wire                               139              101
+   ==========================================  ===============  ====================
+
+Logic is therefore planned at 500 ps a stage and at 450 ps into a
+clock-gate enable. That is about two 12-bit carry-propagate additions, or
+one wide multiplexer and one addition. The 139 ps for wire matters most for
+the tap distribution and the 8-tap operands, which draw samples across the
+width of the lane array.
+
+10.2 Port budgets
+-----------------
+
+Port budgets are counted from the mean clock arrival at the registers, so
+the insertion delay is not charged to them. Drivers are BUFx4_ASAP7_75t_R
+and loads 10 fF. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ======================  =====  =======================  =======================
+   Ports                   Mode   Input delay (min, max)   Output delay (min, max)
+   ======================  =====  =======================  =======================
+   ``ref_in_*``            func   -20 ps, 330 ps
+   ``ref_out_*``           func                            0, 330 ps
+   ``cmd_*``, ``res_*``    func   0, 425 ps                0, 425 ps
+   ``req_*``, ``pix_*``    func   0, 470 ps                0, 470 ps
+   ``apb_*``               func   0, 35% of 5 ns           0, 35% of 5 ns
+   ``scan_*``              func   0, 35% of the period     0, 35% of the period
+   every port              shift  0, 3.5 ns                0, 3.5 ns
+   ======================  =====  =======================  =======================
+
+The return budgets are equal on both edges, because the output of one
+instance is the input of its neighbour. Each instance keeps 943 - 330 =
+613 ps for the half width between its pin and the mid-width register. The
+-20 ps on ``ref_in`` covers the 20 ps between the clock pins of abutted
+instances. It asks about 42 ps from pin to register at FF on all 265 bits,
+which the wire gives in part and hold buffers give the rest. ``inst_id``
+and the resets are static or asynchronous inputs with a bounded delay.
+
+``clk_core`` and ``clk_apb`` are asynchronous to each other. Every path
+between them passes a handshake whose holding register is stable before the
+synchronized request is seen. Those paths are therefore bounded by a
+maximum delay of one core period (943 ps) instead of a setup check between
+the two clocks.
+
+11 Sign-off
+===========
+
+The level is signed off with ``signoff`` in both modes, against the limits
+in ``signoff/tawny_mc.limits.toml``. The project's own scripts cover the
+scan shift simulation through every chain, a four-state reset simulation,
+utilization, clock insertion and skew, the SLVT share, the Liberty models
+at SS, TT and FF against the extracted timing (every boundary arc within
+10 ps), and the two-instance abutment check at SS and FF with 20 ps between
+the clock pins. The Liberty views are written one corner a session from an
+SDC without a driving cell on the clock, because that cell would add about
+25 ps to every arc.
+
+The workload run prints ``FIGURE mb_cycles`` and ``FIGURE lanes``, and the
+locked goal holds ``mb_cycles * lanes / 8`` to 256.
+
+The figures below are estimates until the runs named beside them, whose
+results are recorded in ``runs/``.
+
+.. table:: Estimates and the runs that fix them
+
+   ======================================  ==========================================
+   Figure                                  Fixed by
+   ======================================  ==========================================
+   Cell counts (section 2)                 Trial synthesis
+   Outline and regions (section 7)         Trial synthesis and the placement run
+   Cycles per macroblock (section 5)       Workload run
+   Fetch time per macroblock (section 4)   Workload run
+   Insertion delay and skew (section 8)    Clock tree run
+   Static IR drop (section 9)              IR run
+   Timing resting on the SRAM model        Remains an estimate (typical-only model)
+   ======================================  ==========================================
