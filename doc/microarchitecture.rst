@@ -61,7 +61,13 @@ window rows ``r0 + y`` onwards.
                                a(r0+4), b(r0+4)                          (y & 1)
    quarter-pel                 m(r0 - 3) .. m(r0 + 11), with m the       read y + 7
                                mirror into 0 .. N
+   half-pel, halves            a(0) .. a(4), b(0) .. b(4)                read y + 1, and y + 2
+                                                                         for y >= 4
    ==========================  ========================================  =====================
+
+``halves`` serves the chroma block of a 16x8 macroblock, whose rows 0 to 3
+come from the upper half's window (a) and rows 4 to 7 from the lower
+half's (b).
 
 ``field_alt`` serves field prediction and dual prime in frame pictures,
 whose output rows alternate between the window of the top field (a) and

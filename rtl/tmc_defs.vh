@@ -130,7 +130,9 @@
 `define TMC_JOB_LOG2G_LO     67
 `define TMC_JOB_LOG2G_HI     68
 `define TMC_JOB_EMIT         69
-`define TMC_JOB_W            70
+// 16x8 chroma: rows 0-3 from window (p, 0), rows 4-7 from window (p, 1)
+`define TMC_JOB_HALVES       70
+`define TMC_JOB_W            71
 
 // ----------------------------------------------------------------------------
 // GMC positions of one output row, gmc_warp to row fetch

@@ -1,0 +1,304 @@
+// ============================================================================
+// tmc_ref_capture.v  Return pass-through, tag match and window staging
+// ============================================================================
+
+`default_nettype none
+
+`include "tmc_defs.vh"
+
+module tmc_ref_capture (
+    input  wire                        clk,
+    input  wire                        rst_n,
+    input  wire                        scan_en,
+    input  wire [1:0]                  inst_id,
+
+    input  wire                        ref_in_valid,
+    input  wire [7:0]                  ref_in_tag,
+    input  wire [255:0]                ref_in_data,
+    output wire                        ref_out_valid,
+    output wire [7:0]                  ref_out_tag,
+    output wire [255:0]                ref_out_data,
+
+    input  wire                        win_open_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [`TMC_WIN_W_BITS-1:0]  win_open_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                        slot_release_valid,
+    input  wire [3:0]                  slot_release_slot,
+    output wire [15:0]                 slot_busy,
+    output wire [15:0]                 slot_ready,
+
+    output wire [5:0]                  win_wen,
+    output wire [41:0]                 win_waddr,
+    output wire [383:0]                win_wdata,
+
+    output reg  [15:0]                 drop_count,
+    output reg  [15:0]                 stale_count,
+    output wire                        capture_idle
+);
+
+    // ------------------------------------------------------------------------
+    // Pass-through register
+    // ------------------------------------------------------------------------
+    // No reset, so the row keeps its return path while this instance is held
+    // in reset.
+    reg         pass_valid;
+    reg [7:0]   pass_tag;
+    reg [255:0] pass_data;
+
+    always @(posedge clk) begin
+        pass_valid <= ref_in_valid;
+        pass_tag <= ref_in_tag;
+        pass_data <= ref_in_data;
+    end
+
+    assign ref_out_valid = pass_valid;
+    assign ref_out_tag = pass_tag;
+    assign ref_out_data = pass_data;
+
+    // ------------------------------------------------------------------------
+    // Capture enable
+    // ------------------------------------------------------------------------
+    reg capture_enable;
+
+    // The capture enable clears at once when reset asserts, every other
+    // control flop of this unit at the next edge.
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_enable <= 1'b0;
+        end else begin
+            capture_enable <= 1'b1;
+        end
+    end
+    /* verilator lint_on SYNCASYNCNET */
+
+    // ------------------------------------------------------------------------
+    // Window open record
+    // ------------------------------------------------------------------------
+    wire [3:0] open_slot = win_open_data[`TMC_WIN_SLOT_HI:`TMC_WIN_SLOT_LO];
+    wire [4:0] open_rows = win_open_data[`TMC_WIN_ROWS_HI:`TMC_WIN_ROWS_LO];
+    wire       open_split = win_open_data[`TMC_WIN_SPLIT] & ~open_slot[2];
+    wire       open_parity = win_open_data[`TMC_WIN_PARITY];
+    wire       open_first_parity = win_open_data[`TMC_WIN_YFIRST_LO];
+
+    // ------------------------------------------------------------------------
+    // Slot table
+    // ------------------------------------------------------------------------
+    reg [15:0] busy;
+    reg [15:0] ready;
+    reg [15:0] broken;
+    reg [4:0]  remaining [0:15];
+    reg [15:0] split;
+    reg [15:0] bank_parity;
+    reg [15:0] row_odd;
+    reg [4:0]  offset [0:15];
+    reg [15:0] slot_written;
+
+    // ------------------------------------------------------------------------
+    // Beat decode
+    // ------------------------------------------------------------------------
+    wire       beat_mine = pass_valid & (pass_tag[7:6] == inst_id);
+    wire       beat_slot_legal = (pass_tag[5:4] == 2'b00);
+    wire [3:0] beat_slot = pass_tag[3:0];
+
+    reg [15:0] slot_hit;
+    integer s;
+
+    always @(*) begin
+        for (s = 0; s < 16; s = s + 1) begin
+            slot_hit[s] = beat_mine & beat_slot_legal & (beat_slot == s[3:0]) & busy[s] & (remaining[s] != 5'd0);
+        end
+    end
+
+    // Bank of the addressed slot's next row
+    wire [5:0] bank_hit;
+
+    assign bank_hit[0] = |(slot_hit[3:0] & ~bank_parity[3:0]);
+    assign bank_hit[1] = |(slot_hit[3:0] & bank_parity[3:0]);
+    assign bank_hit[2] = |(slot_hit[11:8] & ~bank_parity[11:8]);
+    assign bank_hit[3] = |(slot_hit[11:8] & bank_parity[11:8]);
+    assign bank_hit[4] = |slot_hit[7:4];
+    assign bank_hit[5] = |slot_hit[15:12];
+
+    // A beat is taken only if its bank's staging empties this cycle
+    wire [5:0] stage_busy;
+    wire [5:0] load = {6{capture_enable}} & bank_hit & ~stage_busy;
+
+    wire beat_expected = |slot_hit;
+    wire beat_accepted = |load;
+    wire beat_dropped = capture_enable & beat_expected & ~beat_accepted;
+    // A beat past the last row of its open window also counts as stale
+    wire beat_stale = beat_mine & ~beat_expected;
+
+    // ------------------------------------------------------------------------
+    // Slot table update
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        for (s = 0; s < 16; s = s + 1) begin
+            if (!rst_n) begin
+                busy[s] <= 1'b0;
+                ready[s] <= 1'b0;
+                broken[s] <= 1'b0;
+                remaining[s] <= 5'd0;
+            end else if (win_open_valid && open_slot == s[3:0]) begin
+                busy[s] <= 1'b1;
+                ready[s] <= 1'b0;
+                broken[s] <= 1'b0;
+                remaining[s] <= open_rows;
+            end else if (slot_release_valid && slot_release_slot == s[3:0]) begin
+                busy[s] <= 1'b0;
+                ready[s] <= 1'b0;
+                remaining[s] <= 5'd0;
+            end else begin
+                if (capture_enable && slot_hit[s]) begin
+                    remaining[s] <= remaining[s] - 5'd1;
+                end
+                if (beat_dropped && slot_hit[s]) begin
+                    broken[s] <= 1'b1;
+                end
+                if (slot_written[s] && !broken[s]) begin
+                    ready[s] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Row position of each open window
+    always @(posedge clk) begin
+        for (s = 0; s < 16; s = s + 1) begin
+            if (win_open_valid && open_slot == s[3:0]) begin
+                split[s] <= open_split;
+                bank_parity[s] <= open_split ? open_first_parity : open_parity;
+                row_odd[s] <= 1'b0;
+                offset[s] <= 5'd0;
+            end else if (capture_enable && slot_hit[s]) begin
+                row_odd[s] <= ~row_odd[s];
+                if (split[s]) begin
+                    bank_parity[s] <= ~bank_parity[s];
+                end
+                if (!split[s] || row_odd[s]) begin
+                    offset[s] <= offset[s] + 5'd3;
+                end
+            end
+        end
+    end
+
+    assign slot_busy = busy;
+    assign slot_ready = ready;
+
+    // ------------------------------------------------------------------------
+    // Staging, three words for each bank
+    // ------------------------------------------------------------------------
+    // A loaded beat always finds its bank's staging empty after this cycle's
+    // write, so the staging is a three-word shift register that drains word
+    // 0 into the SRAM once a cycle.
+    wire [15:0] slot_written_bank [0:5];
+
+    genvar b;
+    generate
+        for (b = 0; b < 6; b = b + 1) begin : g_bank
+            localparam DIRECTION = (b < 4) ? (b >= 2) : (b == 5);
+            localparam PLANE = (b >= 4);
+
+            wire [3:0] hit_slot = {DIRECTION[0], PLANE[0], beat_slot[1:0]};
+            wire [4:0] hit_offset = offset[hit_slot];
+            wire       hit_final = (remaining[hit_slot] == 5'd1);
+
+            reg [1:0]  count;
+            reg [63:0] word0;
+            reg [63:0] word1;
+            reg [63:0] word2;
+            reg [6:0]  address;
+            reg        last_row;
+            reg [3:0]  row_slot;
+            wire       shift_clk;
+            wire       load_clk;
+            wire       writing = (count != 2'd0);
+
+            assign stage_busy[b] = count[1];
+
+            // Staging clocks
+            tmc_clock_gate u_shift_gate (
+                .clk         (clk),
+                .enable      (load[b] | count[1]),
+                .test_enable (scan_en),
+                .gated_clk   (shift_clk)
+            );
+
+            tmc_clock_gate u_load_gate (
+                .clk         (clk),
+                .enable      (load[b]),
+                .test_enable (scan_en),
+                .gated_clk   (load_clk)
+            );
+
+            always @(posedge shift_clk) begin
+                if (load[b]) begin
+                    word0 <= pass_data[63:0];
+                    word1 <= pass_data[127:64];
+                end else begin
+                    word0 <= word1;
+                    word1 <= word2;
+                end
+            end
+
+            always @(posedge load_clk) begin
+                word2 <= pass_data[191:128];
+            end
+
+            always @(posedge clk) begin
+                if (load[b]) begin
+                    address <= {beat_slot[1:0], hit_offset};
+                    last_row <= hit_final;
+                    row_slot <= hit_slot;
+                end else if (writing) begin
+                    address <= address + 7'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count <= 2'd0;
+                end else if (load[b]) begin
+                    count <= 2'd3;
+                end else if (writing) begin
+                    count <= count - 2'd1;
+                end
+            end
+
+            // Window complete once the last word of its last row is written
+            assign slot_written_bank[b] = (capture_enable && count == 2'd1 && last_row) ? (16'd1 << row_slot) : 16'd0;
+
+            assign win_wen[b] = capture_enable & writing;
+            assign win_waddr[7*b+6:7*b] = address;
+            assign win_wdata[64*b+63:64*b] = word0;
+        end
+    endgenerate
+
+    always @(*) begin
+        slot_written = slot_written_bank[0] | slot_written_bank[1] | slot_written_bank[2] | slot_written_bank[3] | slot_written_bank[4] | slot_written_bank[5];
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drop_count <= 16'd0;
+            stale_count <= 16'd0;
+        end else begin
+            if (beat_dropped && drop_count != 16'hFFFF) begin
+                drop_count <= drop_count + 16'd1;
+            end
+            if (beat_stale && stale_count != 16'hFFFF) begin
+                stale_count <= stale_count + 16'd1;
+            end
+        end
+    end
+
+    assign capture_idle = ~|busy & ~win_wen[0] & ~win_wen[1] & ~win_wen[2] & ~win_wen[3] & ~win_wen[4] & ~win_wen[5];
+
+endmodule
+
+`default_nettype wire
