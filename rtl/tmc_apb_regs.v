@@ -58,6 +58,7 @@ module tmc_apb_regs #(
     // ------------------------------------------------------------------------
     wire        setup_phase  = apb_psel & ~apb_penable;
     wire        access_phase = apb_psel & apb_penable & apb_pready;
+    wire        access_wait  = apb_psel & apb_penable & ~apb_pready;
 
     wire        address_mapped = (apb_paddr == ADDR_ID) |
                                  (apb_paddr == ADDR_CTRL) |
@@ -175,7 +176,9 @@ module tmc_apb_regs #(
             apb_pslverr <= 1'b0;
             apb_irq <= 1'b0;
         end else begin
-            if (setup_phase) begin
+            // Wait states only follow a reset release; the data is loaded
+            // again in each of them so that the completing edge sees it.
+            if (setup_phase | access_wait) begin
                 apb_prdata <= apb_pwrite ? 32'd0 : read_value;
                 apb_pslverr <= ~address_mapped;
             end else if (access_phase) begin

@@ -47,6 +47,8 @@ module tmc_lane (
     reg        in_bottom;
     reg        in_emit;
     reg [2:0]  in_log2s;
+    reg [3:0]  in_gmc_fx;
+    reg [3:0]  in_gmc_fy;
 
     wire in_load = row_valid | gmc_capture_top | gmc_capture_bottom;
     wire in_clk;
@@ -82,6 +84,8 @@ module tmc_lane (
         in_fx <= row_fx;
         in_fy <= row_fy;
         in_log2s <= gmc_log2s;
+        in_gmc_fx <= gmc_fx;
+        in_gmc_fy <= gmc_fy;
     end
 
     wire [7:0] tap0 = in_taps[7:0];
@@ -103,20 +107,18 @@ module tmc_lane (
     reg         h1_field_alt;
     reg [1:0]   h1_fx;
     reg [1:0]   h1_fy;
-    reg [11:0]  h1_five;
-    reg [11:0]  h1_six;
-    reg [11:0]  h1_three;
+    reg [14:0]  h1_near;
+    reg [11:0]  h1_far;
     reg [8:0]   h1_bilinear;
     reg [7:0]   h1_left;
     reg [7:0]   h1_right;
 
+    // Inner and outer tap pairs as two carry-save sums, each one adder deep
+    wire [14:0] hor_near = 15'd20 * {7'd0, tap3} + 15'd20 * {7'd0, tap4}
+                           - 15'd6 * {7'd0, tap2} - 15'd6 * {7'd0, tap5};
+    wire [11:0] hor_far = 12'd3 * {4'd0, tap1} + 12'd3 * {4'd0, tap6}
+                          - {4'd0, tap0} - {4'd0, tap7};
     wire [8:0]  hor_inner = {1'b0, tap3} + {1'b0, tap4};
-    wire [8:0]  hor_second = {1'b0, tap2} + {1'b0, tap5};
-    wire [8:0]  hor_third = {1'b0, tap1} + {1'b0, tap6};
-    wire [8:0]  hor_outer = {1'b0, tap0} + {1'b0, tap7};
-    wire [11:0] hor_five = {1'b0, hor_inner, 2'b00} + {3'b000, hor_inner};
-    wire [11:0] hor_six = {1'b0, hor_second, 2'b00} + {2'b00, hor_second, 1'b0};
-    wire [11:0] hor_three = {2'b00, hor_third, 1'b0} + {3'b000, hor_third} - {3'b000, hor_outer};
     wire [8:0]  hor_bilinear = in_fx[0] ? hor_inner : {tap3, 1'b0};
 
     wire h1_clk;
@@ -143,9 +145,8 @@ module tmc_lane (
         h1_field_alt <= in_field_alt;
         h1_fx <= in_fx;
         h1_fy <= in_fy;
-        h1_five <= hor_five;
-        h1_six <= hor_six;
-        h1_three <= hor_three;
+        h1_near <= hor_near;
+        h1_far <= hor_far;
         h1_bilinear <= hor_bilinear;
         h1_left <= tap3;
         h1_right <= tap4;
@@ -161,16 +162,13 @@ module tmc_lane (
     reg         h2_field_alt;
     reg [1:0]   h2_fx;
     reg [1:0]   h2_fy;
-    reg [7:0]   h2_half;
+    reg [9:0]   h2_scaled;
     reg [8:0]   h2_bilinear;
     reg [7:0]   h2_left;
     reg [7:0]   h2_right;
 
-    wire [14:0] hor_sum = {1'b0, h1_five, 2'b00} - {3'b000, h1_six} + {{3{h1_three[11]}}, h1_three}
-                          + 15'd16 - {14'd0, h1_rc};
-    wire [9:0]  hor_scaled = hor_sum[14:5];
+    wire [14:0] hor_sum = h1_near + {{3{h1_far[11]}}, h1_far} + 15'd16 - {14'd0, h1_rc};
     wire [4:0]  unused_hor_fraction = hor_sum[4:0];
-    wire [7:0]  hor_half = hor_scaled[9] ? 8'd0 : (hor_scaled[8] ? 8'd255 : hor_scaled[7:0]);
 
     wire h2_clk;
 
@@ -196,7 +194,7 @@ module tmc_lane (
         h2_field_alt <= h1_field_alt;
         h2_fx <= h1_fx;
         h2_fy <= h1_fy;
-        h2_half <= hor_half;
+        h2_scaled <= hor_sum[14:5];
         h2_bilinear <= h1_bilinear;
         h2_left <= h1_left;
         h2_right <= h1_right;
@@ -205,8 +203,9 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     // Horizontal stage 3: quarter-sample average into the delay lines
     // ------------------------------------------------------------------------
-    wire [7:0] hor_near = h2_fx[1] ? h2_right : h2_left;
-    wire [8:0] hor_average = {1'b0, hor_near} + {1'b0, h2_half} + {8'd0, ~h2_rc};
+    wire [7:0] hor_half = h2_scaled[9] ? 8'd0 : (h2_scaled[8] ? 8'd255 : h2_scaled[7:0]);
+    wire [7:0] hor_nearest = h2_fx[1] ? h2_right : h2_left;
+    wire [8:0] hor_average = {1'b0, hor_nearest} + {1'b0, hor_half} + {8'd0, ~h2_rc};
     wire       unused_hor_average = hor_average[0];
     reg  [8:0] hor_result;
 
@@ -216,7 +215,7 @@ module tmc_lane (
         end else begin
             case (h2_fx)
                 2'd0:    hor_result = {1'b0, h2_left};
-                2'd2:    hor_result = {1'b0, h2_half};
+                2'd2:    hor_result = {1'b0, hor_half};
                 default: hor_result = {1'b0, hor_average[8:1]};
             endcase
         end
@@ -303,13 +302,10 @@ module tmc_lane (
     wire [7:0] d6 = dl_pred ? line1[6][7:0] : line0[6][7:0];
     wire [7:0] d7 = dl_pred ? line1[7][7:0] : line0[7][7:0];
 
-    wire [8:0]  ver_inner = {1'b0, d4} + {1'b0, d3};
-    wire [8:0]  ver_second = {1'b0, d5} + {1'b0, d2[7:0]};
-    wire [8:0]  ver_third = {1'b0, d6} + {1'b0, d1[7:0]};
-    wire [8:0]  ver_outer = {1'b0, d7} + {1'b0, d0[7:0]};
-    wire [11:0] ver_five = {1'b0, ver_inner, 2'b00} + {3'b000, ver_inner};
-    wire [11:0] ver_six = {1'b0, ver_second, 2'b00} + {2'b00, ver_second, 1'b0};
-    wire [11:0] ver_three = {2'b00, ver_third, 1'b0} + {3'b000, ver_third} - {3'b000, ver_outer};
+    wire [14:0] ver_near = 15'd20 * {7'd0, d4} + 15'd20 * {7'd0, d3}
+                           - 15'd6 * {7'd0, d5} - 15'd6 * {7'd0, d2[7:0]};
+    wire [11:0] ver_far = 12'd3 * {4'd0, d6} + 12'd3 * {4'd0, d1[7:0]}
+                          - {4'd0, d7} - {4'd0, d0[7:0]};
 
     // Half-pel rows: d1 or d2 is row y, d0 row y + 1 of the same field
     wire [8:0]  ver_upper = dl_field_alt ? d2 : d1;
@@ -319,9 +315,8 @@ module tmc_lane (
     reg         v1_qpel;
     reg         v1_rc;
     reg [1:0]   v1_fy;
-    reg [11:0]  v1_five;
-    reg [11:0]  v1_six;
-    reg [11:0]  v1_three;
+    reg [14:0]  v1_near;
+    reg [11:0]  v1_far;
     reg [9:0]   v1_bilinear;
     reg [7:0]   v1_upper;
     reg [7:0]   v1_lower;
@@ -347,9 +342,8 @@ module tmc_lane (
         v1_qpel <= dl_qpel;
         v1_rc <= dl_rc;
         v1_fy <= dl_fy;
-        v1_five <= ver_five;
-        v1_six <= ver_six;
-        v1_three <= ver_three;
+        v1_near <= ver_near;
+        v1_far <= ver_far;
         v1_bilinear <= ver_bilinear;
         v1_upper <= d4;
         v1_lower <= d3;
@@ -358,18 +352,15 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     // Vertical stage 2: filter sum and half-pel rounding
     // ------------------------------------------------------------------------
-    wire [14:0] ver_sum = {1'b0, v1_five, 2'b00} - {3'b000, v1_six} + {{3{v1_three[11]}}, v1_three}
-                          + 15'd16 - {14'd0, v1_rc};
-    wire [9:0]  ver_scaled = ver_sum[14:5];
+    wire [14:0] ver_sum = v1_near + {{3{v1_far[11]}}, v1_far} + 15'd16 - {14'd0, v1_rc};
     wire [4:0]  unused_ver_fraction = ver_sum[4:0];
-    wire [7:0]  ver_half = ver_scaled[9] ? 8'd0 : (ver_scaled[8] ? 8'd255 : ver_scaled[7:0]);
     wire [9:0]  ver_rounded = v1_bilinear + 10'd2 - {9'd0, v1_rc};
     wire [1:0]  unused_ver_rounded = ver_rounded[1:0];
 
     reg         v2_qpel;
     reg         v2_rc;
     reg [1:0]   v2_fy;
-    reg [7:0]   v2_half;
+    reg [9:0]   v2_scaled;
     reg [7:0]   v2_upper;
     reg [7:0]   v2_lower;
 
@@ -382,12 +373,12 @@ module tmc_lane (
         .gated_clk   (v2_clk)
     );
 
-    // The half-pel result travels in the half register
+    // The half-pel result travels in the scaled register
     always @(posedge v2_clk) begin
         v2_qpel <= v1_qpel;
         v2_rc <= v1_rc;
         v2_fy <= v1_fy;
-        v2_half <= v1_qpel ? ver_half : ver_rounded[9:2];
+        v2_scaled <= v1_qpel ? ver_sum[14:5] : {2'b00, ver_rounded[9:2]};
         v2_upper <= v1_upper;
         v2_lower <= v1_lower;
     end
@@ -395,18 +386,19 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     // Vertical stage 3: quarter-sample average
     // ------------------------------------------------------------------------
-    wire [7:0] ver_near = v2_fy[1] ? v2_lower : v2_upper;
-    wire [8:0] ver_average = {1'b0, ver_near} + {1'b0, v2_half} + {8'd0, ~v2_rc};
+    wire [7:0] ver_half = v2_scaled[9] ? 8'd0 : (v2_scaled[8] ? 8'd255 : v2_scaled[7:0]);
+    wire [7:0] ver_nearest = v2_fy[1] ? v2_lower : v2_upper;
+    wire [8:0] ver_average = {1'b0, ver_nearest} + {1'b0, ver_half} + {8'd0, ~v2_rc};
     wire       unused_ver_average = ver_average[0];
     reg  [7:0] ver_result;
 
     always @(*) begin
         if (!v2_qpel) begin
-            ver_result = v2_half;
+            ver_result = ver_half;
         end else begin
             case (v2_fy)
                 2'd0:    ver_result = v2_upper;
-                2'd2:    ver_result = v2_half;
+                2'd2:    ver_result = ver_half;
                 default: ver_result = ver_average[8:1];
             endcase
         end
@@ -443,18 +435,13 @@ module tmc_lane (
     always @(posedge top_clk) begin
         gmc_a <= tap0;
         gmc_b <= tap1;
+        frac_x <= in_gmc_fx;
+        frac_y <= in_gmc_fy;
     end
 
     always @(posedge bottom_clk) begin
         gmc_c <= tap0;
         gmc_d <= tap1;
-    end
-
-    always @(posedge clk) begin
-        if (gmc_capture_top) begin
-            frac_x <= gmc_fx;
-            frac_y <= gmc_fy;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -484,8 +471,8 @@ module tmc_lane (
     reg [2:0]  g1_log2s;
     reg [3:0]  g1_fx;
     reg [3:0]  g1_fy;
-    reg [7:0]  g1_a;
-    reg [7:0]  g1_c;
+    reg [11:0] g1_a;
+    reg [11:0] g1_c;
     reg [8:0]  g1_top_step;
     reg [8:0]  g1_bottom_step;
 
@@ -511,8 +498,8 @@ module tmc_lane (
         g1_log2s <= g0_log2s;
         g1_fx <= frac_x;
         g1_fy <= frac_y;
-        g1_a <= gmc_a;
-        g1_c <= gmc_c;
+        g1_a <= {4'd0, gmc_a} << g0_log2s;
+        g1_c <= {4'd0, gmc_c} << g0_log2s;
         g1_top_step <= {1'b0, gmc_b} - {1'b0, gmc_a};
         g1_bottom_step <= {1'b0, gmc_d} - {1'b0, gmc_c};
     end
@@ -523,26 +510,23 @@ module tmc_lane (
     // Exact modulo 2^12, because s A + fx (B - A) lies in 0 .. 4080
     wire [11:0] top_step = {{3{g1_top_step[8]}}, g1_top_step};
     wire [11:0] bottom_step = {{3{g1_bottom_step[8]}}, g1_bottom_step};
-    wire [11:0] top_scaled = {4'd0, g1_a} << g1_log2s;
-    wire [11:0] bottom_scaled = {4'd0, g1_c} << g1_log2s;
-
-    wire [11:0] top_weighted = top_scaled
+    wire [11:0] top_weighted = g1_a
                                + (g1_fx[0] ? top_step : 12'd0)
                                + (g1_fx[1] ? {top_step[10:0], 1'b0} : 12'd0)
                                + (g1_fx[2] ? {top_step[9:0], 2'b00} : 12'd0)
                                + (g1_fx[3] ? {top_step[8:0], 3'b000} : 12'd0);
-    wire [11:0] bottom_weighted = bottom_scaled
+    wire [11:0] bottom_weighted = g1_c
                                   + (g1_fx[0] ? bottom_step : 12'd0)
                                   + (g1_fx[1] ? {bottom_step[10:0], 1'b0} : 12'd0)
                                   + (g1_fx[2] ? {bottom_step[9:0], 2'b00} : 12'd0)
                                   + (g1_fx[3] ? {bottom_step[8:0], 3'b000} : 12'd0);
 
     reg        g2_valid;
-    reg        g2_rc;
     reg [2:0]  g2_log2s;
     reg [3:0]  g2_fy;
     reg [11:0] g2_top;
     reg [11:0] g2_bottom;
+    reg [7:0]  g2_round;
 
     wire g2_clk;
 
@@ -562,10 +546,10 @@ module tmc_lane (
     end
 
     always @(posedge g2_clk) begin
-        g2_rc <= g1_rc;
         g2_log2s <= g1_log2s;
         g2_fy <= g1_fy;
         g2_top <= top_weighted;
+        g2_round <= ({7'd0, 1'b1} << ({g1_log2s, 1'b0} - 4'd1)) - {7'd0, g1_rc};
         g2_bottom <= bottom_weighted;
     end
 
@@ -573,7 +557,6 @@ module tmc_lane (
     // GMC bilinear: vertical difference
     // ------------------------------------------------------------------------
     reg        g3_valid;
-    reg        g3_rc;
     reg [2:0]  g3_log2s;
     reg [3:0]  g3_fy;
     reg [15:0] g3_top;
@@ -596,26 +579,25 @@ module tmc_lane (
         end
     end
 
+    // s*s/2 - rc joins s times the upper row here, out of the final sum
+
     always @(posedge g3_clk) begin
-        g3_rc <= g2_rc;
         g3_log2s <= g2_log2s;
         g3_fy <= g2_fy;
-        g3_top <= {4'd0, g2_top} << g2_log2s;
+        g3_top <= ({4'd0, g2_top} << g2_log2s) + {8'd0, g2_round};
         g3_step <= {1'b0, g2_bottom} - {1'b0, g2_top};
     end
 
     // ------------------------------------------------------------------------
     // GMC bilinear: vertical weight and rounding, s*s/2 - rc
     // ------------------------------------------------------------------------
-    // The weighted sum stays below 2^16: s*s*255 plus the rounding term
+    // The weighted sum stays below 2^16, s*s*255 plus the rounding term
     wire [15:0] vert_step = {{3{g3_step[12]}}, g3_step};
-    wire [15:0] gmc_round = ({15'd0, 1'b1} << ({g3_log2s, 1'b0} - 4'd1)) - {15'd0, g3_rc};
     wire [15:0] gmc_sum = g3_top
                           + (g3_fy[0] ? vert_step : 16'd0)
                           + (g3_fy[1] ? {vert_step[14:0], 1'b0} : 16'd0)
                           + (g3_fy[2] ? {vert_step[13:0], 2'b00} : 16'd0)
-                          + (g3_fy[3] ? {vert_step[12:0], 3'b000} : 16'd0)
-                          + gmc_round;
+                          + (g3_fy[3] ? {vert_step[12:0], 3'b000} : 16'd0);
 
     reg        g4_valid;
     reg [2:0]  g4_log2s;

@@ -64,11 +64,11 @@ module tmc_row_fetch #(
     wire [10:0] open_yfirst = win_open_data[`TMC_WIN_YFIRST_HI:`TMC_WIN_YFIRST_LO];
     wire [11:0] open_x0 = win_open_data[`TMC_WIN_X0_HI:`TMC_WIN_X0_LO];
     wire [11:0] open_width = win_open_data[`TMC_WIN_W_HI:`TMC_WIN_W_LO];
-    wire [10:0] open_height = win_open_data[`TMC_WIN_H_HI:`TMC_WIN_H_LO];
+    wire [11:0] open_height = win_open_data[`TMC_WIN_H_HI:`TMC_WIN_H_LO];
 
     // Offsets of the window origin against the stored rows and bytes
     wire [13:0] open_yoff_full = {open_wy[12], open_wy} - {3'd0, open_yfirst};
-    wire [12:0] open_hmax_full = {2'd0, open_height} - 13'd1 - {2'd0, open_yfirst};
+    wire [12:0] open_hmax_full = {1'b0, open_height} - 13'd1 - {2'd0, open_yfirst};
     wire [14:0] open_xpos = open_chroma ? {open_wx[12], open_wx, 1'b0} : {{2{open_wx[12]}}, open_wx};
     wire [14:0] open_xoff_full = open_xpos - {3'd0, open_x0};
     wire [11:0] open_wlast = open_width - 12'd1;
@@ -212,6 +212,7 @@ module tmc_row_fetch #(
     wire [2:0] head_seg = head[`TMC_JOB_SEG_HI:`TMC_JOB_SEG_LO];
     wire [1:0] head_log2g = head[`TMC_JOB_LOG2G_HI:`TMC_JOB_LOG2G_LO];
     wire       head_emit = head[`TMC_JOB_EMIT];
+    wire       head_halves = head[`TMC_JOB_HALVES];
 
     wire [8:0] head_win00 = head[`TMC_JOB_WIN_BASE(0, 0) +: 9];
     wire [8:0] head_win01 = head[`TMC_JOB_WIN_BASE(0, 1) +: 9];
@@ -228,7 +229,7 @@ module tmc_row_fetch #(
     wire [15:0] slot_usable = opened & slot_ready;
 
     wire ready00 = slot_usable[head_win00[3:0]];
-    wire head_two_windows = head_field_alt | (~head_qpel & head_n16);
+    wire head_two_windows = head_field_alt | head_halves;
     wire ready01 = slot_usable[head_win01[3:0]] | ~head_two_windows;
     wire ready10 = slot_usable[head_win10[3:0]] | ~head_npred;
     wire ready11 = slot_usable[head_win11[3:0]] | ~(head_npred & head_two_windows);
@@ -246,9 +247,6 @@ module tmc_row_fetch #(
 
     wire seq_first = (seq_row == 5'd0) & ~seq_pred;
 
-    // Half-pel jobs with N16 set take output rows 0 to 3 from window a and
-    // rows 4 to 7 from window b (chroma of 16x8 prediction).
-    wire head_halves = ~head_qpel & head_n16 & ~head_field_alt;
 
     reg [4:0] head_last_row;
 
@@ -826,10 +824,11 @@ module tmc_row_fetch #(
     reg [3:0]  gmc_fy     [0:LANES-1];
     reg [LANES-1:0] gmc_active;
 
-    // Lanes seg .. seg + 2^log2g - 1 belong to the segment
+    // Segment seg holds lanes seg g to seg g + g - 1, g = 2^log2g
     wire [3:0]       segment_size = 4'd1 << head_log2g;
     wire [LANES-1:0] segment_mask = ~({LANES{1'b1}} << segment_size);
-    wire [LANES-1:0] segment_lanes = segment_mask << head_seg;
+    wire [2:0]       segment_first = head_seg << head_log2g;
+    wire [LANES-1:0] segment_lanes = segment_mask << segment_first;
 
     wire gmc_start = head_valid & head_gmc & (gmc_state == GMC_IDLE) & gpos_valid & slot_usable[head_win00[3:0]];
 
