@@ -406,8 +406,20 @@ module tmc_cmd_parser (
             point_du <= 48'd0;
             point_dv <= 48'd0;
         end else begin
-            point_du[16 * point_index +: 16] <= head[31:16];
-            point_dv[16 * point_index +: 16] <= head[15:0];
+            case (point_index)
+                2'd0: begin
+                    point_du[15:0] <= head[31:16];
+                    point_dv[15:0] <= head[15:0];
+                end
+                2'd1: begin
+                    point_du[31:16] <= head[31:16];
+                    point_dv[31:16] <= head[15:0];
+                end
+                default: begin
+                    point_du[47:32] <= head[31:16];
+                    point_dv[47:32] <= head[15:0];
+                end
+            endcase
         end
     end
 

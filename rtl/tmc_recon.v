@@ -260,7 +260,8 @@ module tmc_recon (
             mb_count <= 16'd0;
         end else begin
             mb_done <= pix_taken & output_last;
-            if (pix_taken && output_last) begin
+            // counted a cycle late, because pix_ready arrives late in the cycle
+            if (mb_done) begin
                 mb_count <= mb_count + 16'd1;
             end
         end

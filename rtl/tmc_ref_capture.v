@@ -212,20 +212,13 @@ module tmc_ref_capture (
             reg [6:0]  address;
             reg        last_row;
             reg [3:0]  row_slot;
-            wire       shift_clk;
             wire       load_clk;
             wire       writing = (count != 2'd0);
 
             assign stage_busy[b] = count[1];
 
-            // Staging clocks
-            tmc_clock_gate u_shift_gate (
-                .clk         (clk),
-                .enable      (load[b] | count[1]),
-                .test_enable (scan_en),
-                .gated_clk   (shift_clk)
-            );
-
+            // The beat is held whole and written a word a cycle, so load
+            // drives only the clock gate and not a wide data multiplexer.
             tmc_clock_gate u_load_gate (
                 .clk         (clk),
                 .enable      (load[b]),
@@ -233,19 +226,15 @@ module tmc_ref_capture (
                 .gated_clk   (load_clk)
             );
 
-            always @(posedge shift_clk) begin
-                if (load[b]) begin
-                    word0 <= pass_data[63:0];
-                    word1 <= pass_data[127:64];
-                end else begin
-                    word0 <= word1;
-                    word1 <= word2;
-                end
-            end
-
             always @(posedge load_clk) begin
+                word0 <= pass_data[63:0];
+                word1 <= pass_data[127:64];
                 word2 <= pass_data[191:128];
             end
+
+            wire [63:0] write_word = (count == 2'd3) ? word0 :
+                                     (count == 2'd2) ? word1 :
+                                                       word2;
 
             always @(posedge clk) begin
                 if (load[b]) begin
@@ -272,7 +261,7 @@ module tmc_ref_capture (
 
             assign win_wen[b] = capture_enable & writing;
             assign win_waddr[7*b+6:7*b] = address;
-            assign win_wdata[64*b+63:64*b] = word0;
+            assign win_wdata[64*b+63:64*b] = write_word;
         end
     endgenerate
 
@@ -283,15 +272,29 @@ module tmc_ref_capture (
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
+    // Events are registered first and counted a cycle later
+    reg dropped_q;
+    reg stale_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dropped_q <= 1'b0;
+            stale_q <= 1'b0;
+        end else begin
+            dropped_q <= beat_dropped;
+            stale_q <= beat_stale;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             drop_count <= 16'd0;
             stale_count <= 16'd0;
         end else begin
-            if (beat_dropped && drop_count != 16'hFFFF) begin
+            if (dropped_q && drop_count != 16'hFFFF) begin
                 drop_count <= drop_count + 16'd1;
             end
-            if (beat_stale && stale_count != 16'hFFFF) begin
+            if (stale_q && stale_count != 16'hFFFF) begin
                 stale_count <= stale_count + 16'd1;
             end
         end

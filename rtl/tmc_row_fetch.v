@@ -653,7 +653,7 @@ module tmc_row_fetch #(
     // ------------------------------------------------------------------------
     // Read pipeline tags
     // ------------------------------------------------------------------------
-    // Stage n holds the op fired n cycles ago; word w of its row is on
+    // Stage n holds the op fired n cycles ago. Word w of its row is on
     // win_rdata in stage w + 2.
     reg [4:0] tag_valid;
     reg [3:0] tag_read;
@@ -721,15 +721,15 @@ module tmc_row_fetch #(
     end
 
     // Quarter-pel and chroma flags travel with the column fields
-    reg [4:1] tag_qpel;
-    reg [4:1] tag_n16;
-    reg [4:1] tag_chroma;
+    reg [3:1] tag_qpel;
+    reg [3:1] tag_n16;
+    reg [3:1] tag_chroma;
     reg [4:1] tag_cc;
 
     always @(posedge clk) begin
-        tag_qpel <= {tag_qpel[3:1], s3_qpel};
-        tag_n16 <= {tag_n16[3:1], s3_n16};
-        tag_chroma <= {tag_chroma[3:1], s3_slot[2]};
+        tag_qpel <= {tag_qpel[2:1], s3_qpel};
+        tag_n16 <= {tag_n16[2:1], s3_n16};
+        tag_chroma <= {tag_chroma[2:1], s3_slot[2]};
         tag_cc <= {tag_cc[3:1], s3_cc};
     end
 
@@ -917,7 +917,7 @@ module tmc_row_fetch #(
                 diff_active[g] <= look_lanes[g];
             end
 
-            // Clamp to the stored bytes and rows; x + 1 is one byte on in luma, two in chroma
+            // Clamp to the stored bytes and rows. Sample x + 1 is one byte on in luma, two in chroma.
             wire [7:0] next_x = diff_x[g] + (diff_chroma ? 8'd2 : 8'd1);
             wire [7:0] low_x = {7'd0, diff_cc};
             wire [6:0] next_y = diff_y[g] + 7'd1;
@@ -954,20 +954,26 @@ module tmc_row_fetch #(
     // Byte select indices, computed in tag stage 4
     // ------------------------------------------------------------------------
     // Block select n reads window column c0 - 3 + n, mirrored into 0 .. N for
-    // quarter-pel and clamped to the stored bytes.
-    wire [6:0] col_n = tag_n16[4] ? 7'd16 : 7'd8;
+    // quarter-pel and clamped to the stored bytes. The column position is
+    // formed in tag stage 3 and the clamp in stage 4.
+    wire [6:0] col_n = tag_n16[3] ? 7'd16 : 7'd8;
     reg  [4:0] sel_index [0:SELECTS-1];
+    reg  [7:0] sel_position [0:SELECTS-1];
     reg  [LANES-1:0] cap_top;
     reg  [LANES-1:0] cap_bottom;
 
     generate
         for (g = 0; g < SELECTS; g = g + 1) begin : g_index
-            wire [6:0] column = {3'd0, tag_cols[4]} + g - 7'd3;
-            wire [6:0] mirrored = (tag_qpel[4] && column[6]) ? (7'd0 - column - 7'd1) :
-                                  (tag_qpel[4] && $signed(column) > $signed(col_n)) ? (col_n + col_n + 7'd1 - column) :
+            wire [6:0] column = {3'd0, tag_cols[3]} + g - 7'd3;
+            wire [6:0] mirrored = (tag_qpel[3] && column[6]) ? (7'd0 - column - 7'd1) :
+                                  (tag_qpel[3] && $signed(column) > $signed(col_n)) ? (col_n + col_n + 7'd1 - column) :
                                   column;
-            wire [7:0] position = tag_chroma[4] ? {mirrored, 1'b0} : {mirrored[6], mirrored};
-            wire [7:0] offset = position + {tag_xoff[4][6], tag_xoff[4]};
+
+            always @(posedge word1_clk) begin
+                sel_position[g] <= tag_chroma[3] ? {mirrored, 1'b0} : {mirrored[6], mirrored};
+            end
+
+            wire [7:0] offset = sel_position[g] + {tag_xoff[4][6], tag_xoff[4]};
             wire [7:0] low = {7'd0, tag_cc[4]};
             wire [4:0] block_index = ($signed(offset) < $signed(low)) ? {4'd0, tag_cc[4]} :
                                      ($signed(offset) > $signed({3'd0, tag_bmax[4]})) ? tag_bmax[4] : offset[4:0];

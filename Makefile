@@ -1,0 +1,117 @@
+# ============================================================================
+# Makefile  Tawny-MC flow from RTL through placement
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results
+STAMPS  := $(BUILD)/stamps
+CONFIG  := flow/config.mk
+SIGNOFF := signoff/tawny_mc.toml
+
+# The platform sets its own list, so the flow takes this one from here.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RTL := $(if $(strip $(TMC_VERILOG_FILES)),$(TMC_VERILOG_FILES),\
+        $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+        WORK_HOME=$(CURDIR)/$(BUILD) \
+        RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+        LOG_DIR=$(CURDIR)/$(BUILD)/logs \
+        REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+        OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+        NUM_CORES=$(NUM_CORES) \
+        DONT_USE_CELLS='$(DONT_USE)'
+
+export TMPDIR ?= /tmp
+
+.PHONY: all synth floorplan place early check-floorplan clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes:
+# each stamp is rewritten, and so gets a new time, only when the checksums
+# of its inputs differ from the last run.
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2) $(3); echo '$(DONT_USE)'; } > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis and scan
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,1_2_yosys,$(RTL) design.json flow/synth.tcl $(CONFIG) flow/synth.mk,$(wildcard rtl/*.vh)))
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/1_2_yosys.sum
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $@ $(RESULTS)/1_synth.v
+
+$(eval $(call stamp,1_synth,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/synth.mk constraints/tawny_mc_func.sdc))
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sum
+	$(ORFS) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan, SRAMs, taps and power grid
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,2_1_floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/floorplan.mk))
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sum
+	$(ORFS) do-2_1_floorplan
+
+$(eval $(call stamp,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/floorplan.mk))
+$(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.sum
+	$(ORFS) do-2_2_floorplan_macro
+
+$(eval $(call stamp,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb flow/floorplan.mk))
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/2_3_floorplan_tapcell.sum
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(eval $(call stamp,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl))
+$(RESULTS)/2_4_floorplan_pdn.odb: $(STAMPS)/2_4_floorplan_pdn.sum
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,3_2_place_iop,$(RESULTS)/2_4_floorplan_pdn.odb flow/place.mk))
+$(RESULTS)/3_2_place_iop.odb: $(STAMPS)/3_2_place_iop.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(eval $(call stamp,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl flow/place.mk))
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/3_3_place_gp.sum
+	$(ORFS) do-3_3_place_gp
+
+$(eval $(call stamp,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
+$(RESULTS)/3_4_place_resized.odb: $(STAMPS)/3_4_place_resized.sum
+	$(ORFS) do-3_4_place_resized
+
+$(eval $(call stamp,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb flow/place_post.tcl flow/place.mk))
+$(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.sum
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CONFIG) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -1,0 +1,183 @@
+# ============================================================================
+# scan_stitch.tcl  Sixteen scan chains ordered by placement
+# ============================================================================
+
+# ORFS sources this file inside a procedure
+global block flops
+
+set block [ord::get_db_block]
+
+# Source of a net, seen through buffers and inverters: a port or a pin
+proc signal_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $driver }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [signal_source $net]
+        if {$source eq ""} { return "" }
+        if {[string match "*dbBTerm*" $source]} { return [$source getName] }
+        set inst [$source getInst]
+        if {![string match "ICG*" [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Scan cells
+# ----------------------------------------------------------------------------
+# Each cell is {name x y scan-input-iterm output-iterm first-stage}.
+set domains {clk_core {} clk_apb {}}
+set flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match "SDFH*" $master]} {
+        set scan_input [$inst findITerm SI]
+    } elseif {[string match "DFFASRHQN*" $master]} {
+        set mux [$block findInst "[$inst getName]_scan_mux"]
+        if {$mux eq "NULL"} continue
+        set scan_input [$mux findITerm B1]
+    } else {
+        continue
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $clock]} {
+        error "scan_stitch.tcl: [$inst getName] is clocked from '$clock'"
+    }
+    lassign [$inst getLocation] x y
+    dict set flops [$inst getName] [list $inst $x $y $scan_input [$inst findITerm QN] $clock]
+    dict lappend domains $clock [$inst getName]
+}
+
+# A synchronizer's first stage takes D from a flip-flop of the other clock
+proc first_stage {name} {
+    lassign [dict get $::flops $name] inst x y scan_input output clock
+    set source [signal_source [[$inst findITerm D] getNet]]
+    if {$source eq "" || [string match "*dbBTerm*" $source]} { return 0 }
+    set driver [$source getInst]
+    if {![dict exists $::flops [$driver getName]]} { return 0 }
+    return [expr {[lindex [dict get $::flops [$driver getName]] 5] ne $clock}]
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+# A chain runs north through the west half of its column and back south
+# through the east half, so that both ends lie near the scan pins.
+proc column_order {names} {
+    set by_x [lsort -real -index 1 [lmap name $names {list $name [lindex [dict get $::flops $name] 1]}]]
+    set half [expr {[llength $by_x] / 2}]
+    set up   [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 0}]
+    set down [lmap item [lrange $by_x $half end] {lindex $item 0}]
+    set up   [lsort -command {apply {{a b} {
+        expr {[lindex [dict get $::flops $a] 2] - [lindex [dict get $::flops $b] 2]}}}} $up]
+    set down [lsort -command {apply {{a b} {
+        expr {[lindex [dict get $::flops $b] 2] - [lindex [dict get $::flops $a] 2]}}}} $down]
+    return [concat $up $down]
+}
+
+# Chains 0 to 14 take equal shares of the core flip-flops in columns from
+# west to east. Chain 15 holds the APB domain.
+set core [lsort -real -index 1 [lmap name [dict get $domains clk_core] {
+    list $name [lindex [dict get $flops $name] 1]}]]
+set chains {}
+set count [llength $core]
+for {set i 0} {$i < 15} {incr i} {
+    set first [expr {$i * $count / 15}]
+    set last  [expr {($i + 1) * $count / 15 - 1}]
+    lappend chains [column_order [lmap item [lrange $core $first $last] {lindex $item 0}]]
+}
+lappend chains [column_order [dict get $domains clk_apb]]
+
+# No chain may end on a synchronizer's first stage, because the scan output
+# would then load it. The last other cell of the chain is moved to the end.
+for {set i 0} {$i < 16} {incr i} {
+    set chain [lindex $chains $i]
+    if {![first_stage [lindex $chain end]]} continue
+    for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+        if {![first_stage [lindex $chain $k]]} break
+    }
+    set moved [lindex $chain $k]
+    set chain [concat [lreplace $chain $k $k] [list $moved]]
+    lset chains $i $chain
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove a net left without loads, with the buffers and tie cells behind it
+proc prune {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} { return }
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set order  [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set i 0} {$i < 16} {incr i} {
+    set chain [lindex $chains $i]
+    set scan_in  [$block findBTerm "scan_in\[$i\]"]
+    set scan_out [$block findBTerm "scan_out\[$i\]"]
+
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$i\]"]
+        $scan_in connect $net
+    }
+    foreach name $chain {
+        lassign [dict get $flops $name] inst x y scan_input output clock
+        $scan_input connect $net
+        set net [output_net $output]
+        puts $order "$i $name"
+    }
+
+    # The RTL ties the scan output low: free it from its tie cell and from
+    # the port buffer that placement put behind it
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    prune $old_net
+    $scan_out connect $net
+
+    puts $report [format "chain %2d  %-8s %5d cells  first %s  last %s" $i \
+        [lindex [dict get $flops [lindex $chain 0]] 5] [llength $chain] \
+        [lindex $chain 0] [lindex $chain end]]
+}
+close $order
+close $report
+puts "Scan stitch: [llength [dict get $domains clk_core]] core and [llength [dict get $domains clk_apb]] APB cells on 16 chains"
