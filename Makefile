@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE
+.PHONY: all synth floorplan place gp early check-floorplan picture ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -103,15 +103,36 @@ $(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.sum
 
 place: $(RESULTS)/3_place.odb
 
+gp: $(RESULTS)/3_3_place_gp.odb
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb
+# The placed database to check; CI stops at global placement.
+CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-check-floorplan: $(RESULTS)/3_place.odb
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CONFIG) \
+early: $(CHECK_ODB)
+	signoff run $(SIGNOFF) --early $(CHECK_ODB)
+
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=$(CONFIG) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage
+	$(MAKE) gp
+	$(MAKE) early CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(BUILD)/%.png: $(RESULTS)/%.odb scripts/layout_dump.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_TXT=$(BUILD)/$*.boxes \
+	    openroad -exit -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py $(BUILD)/$*.boxes $@
+
+picture: $(BUILD)/3_place.png
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. README.rst  Table of flow runs
+.. ===========================================================================
+
+#############
+Tawny-MC runs
+#############
+
+Every run that decided something has a record in this folder. Timing is
+setup at the SS corner unless a column says otherwise; figures before the
+clock tree use ideal clocks.
+
+.. table:: Runs
+
+   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
+   Run  Commit    Stage        WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC count  Area (um2)     Record
+   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
+   S1   c29f260   synthesis    n/a        n/a         n/a         n/a       n/a        9,240 (RVT)    trial count, below
+   P1   c926301   placement    -177.4     -7,551      not run     not run   not run    13,738 cells   P1_first_placement.rst
+   P2   ec20476   placement    -45.5      -337.5      not run     not run   not run    13,900 cells   P2_placement_after_fixes.rst
+   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
+
+Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
+
+Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
+were complete, to count cells. It gave 69,763 cells and 17,162 flip-flops
+at ``LANES`` = 8. The flow's synthesis of the complete RTL (P1, P2) gives
+85,000 to 87,000. The lanes take about 2,650 cells each, so six lanes
+would still leave about 82,000 cells, and the block-column processing of
+this design ties one lane to each column of an 8x8 block: ``LANES`` stays
+at 8, the value nearest 50,000 that the design supports.

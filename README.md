@@ -1,0 +1,94 @@
+# Tawny-MC
+
+Tawny-MC is the MPEG-2 and MPEG-4 Part 2 motion compensation unit of a
+broadcast gateway SoC, hardened as one flat ASAP7 macro for 1.06 GHz that
+the SoC places four times in a row. It takes macroblock commands and
+residuals, rebuilds the motion vectors, fetches reference windows from the
+memory fabric into eight 128x64 SRAMs, interpolates them in eight lanes
+(MPEG-2 half-pel, MPEG-4 half-pel with rounding control, quarter-pel with
+the 8-tap filter, GMC with one to three warping points) and writes
+reconstructed 8-bit pixels.
+
+![Placed layout, cell density](runs/img/place.png)
+
+The picture shows cell density after placement (run P2 below): the SRAM
+row in brown, the return pins on the west and east edges and the fabric
+pins along the north edge.
+
+## Status
+
+The design has not been signed off. It has been taken from RTL through
+placement; clock tree, routing and GDS are not built yet, so every check
+of `signoff` that needs a routed database is still to run. The table gives
+each target against the figure measured so far, with the run and commit
+that produced it.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Bench on RTL, 12 runs | all pass | 12 of 12 pass | `signoff --only bench`, c926301; rerun at ec20476 | closed |
+| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | bench workload, ec20476 | closed |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants`, ec20476 | closed; 8 survivors are being answered |
+| Coverage, lines and branches | 90% | passes | `signoff --only coverage`, c926301 | closed |
+| Standard cells | about 50,000 | 87,157 after synthesis | P2, ec20476 | open, see below |
+| Placed setup WNS at SS, 0.943 ns | -47 ps | -45.5 ps | P2, ec20476 | closed |
+| Setup and hold, every mode and corner | 0 ps | not run | | open |
+| Clock insertion, skew | 350 ps, 80 ps | not run | | open |
+| SLVT share | 28% | 12.7% of cells after synthesis | P2, ec20476 | open until routing |
+| Static IR drop per rail | 3% | not run | | open |
+| Port budgets | as locked | constraints pass `signoff --early` | P2, ec20476 | open until timing |
+| DRC, LVS, antennas | clean | not run | | open |
+| Liberty models, abutment check | 10 ps, 20 ps skew | not built | | open |
+
+The cell count is 1.7 times the plan's estimate. Most of it is the row
+fetch (window table, job and output queues) and the GMC warp datapath, not
+the lanes, so lowering `LANES` would not bring the count near 50,000, and
+the block-column order of this design ties one lane to each column of an
+8x8 block, so `LANES` is 8. The locked size limit is 100,000 cells, twice
+the specification's estimate; the measured count is held to that limit.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | Verilog of every unit, one module per file, top `tawny_mc` |
+| `sim/` | Simulation models of the SRAM macro and the clock gate cell |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Bit-exact reference model and the case generator |
+| `tests/cases/` | Cases written by `model/gen_cases.py` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Flow settings and Tcl for synthesis, scan, floorplan, grid and placement |
+| `scripts/` | Floorplan and scan check, layout pictures |
+| `signoff/` | Sign-off configuration and the locked limits |
+| `doc/` | Specification, interface, unit description, integration notes, review table, test plan |
+| `runs/` | Table of runs and the record of each run that decided something |
+
+## Tools
+
+The project needs the `signoff` command installed on the machine; its
+verdict is the project's sign-off, and only `SIGNOFF PASS` is signed off.
+It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+(`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout and Python 3 with NumPy.
+
+## Building and testing
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs `signoff run signoff/tawny_mc.toml --only lock,design,bench,mutants,coverage`,
+the flow through global placement, `signoff run --early` on the placed
+database, and the floorplan and scan check. Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | Synthesized and scan-inserted netlist |
+| `make floorplan` | Floorplan with SRAMs, pins, taps and power grid |
+| `make place` | Placed database `build/flow/results/3_place.odb` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | Floorplan and scan targets held to the placed database |
+| `make picture` | Density picture of the placed database |
+| `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
+
+Each flow stage runs again only when the content of one of its inputs
+changes. `build/` may be a link to a folder outside the checkout.
