@@ -124,6 +124,9 @@ ci:
 	$(MAKE) early CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
+# The project's own sign-off scripts
+-include scripts/own_checks.mk
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
