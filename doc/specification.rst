@@ -38,9 +38,10 @@ The main figures of the block are listed below.
    Lanes                 ``LANES`` = 8 (6 to 10 accepted)
    Throughput target     256 cycles for a bidirectional frame-predicted
                          quarter-pel macroblock at 8 lanes
-   Standard cells        about 50,000 (estimate)
+   Standard cells        87,157 after synthesis (estimate was 50,000)
    SRAMs                 eight ``fakeregfile_128x64``, 128 x 64 bits, 1R1W
-   Outline               about 122 x 155 um (estimate)
+   Outline               152.0 x 193.1 um from 53% utilization (estimate
+                         was 122 x 155 um)
    ====================  =======================================================
 
 ``LANES`` is 8 in this build. One lane serves each column of an 8x8 block,
@@ -51,33 +52,43 @@ count.
 2 Units and pipeline
 ====================
 
-The core consists of the units below. The cell counts are estimates for
-``LANES`` = 8 and will be replaced by the figures of the trial synthesis.
+The core consists of the units below. The plan's cell estimates are
+given beside the counts of a hierarchical trial synthesis (Yosys and ABC
+at RVT SS, commit af160ed). The flow's flat, timing-driven synthesis of
+the same RTL gives 87,157 cells, about 22% more, so the unit figures are
+best read as shares.
 
-.. table:: Units and estimated cell counts
+.. table:: Units and cell counts
 
-   ======================  ====================================================  ==========
-   Unit                    Function                                              Cells
-   ======================  ====================================================  ==========
-   tmc_cmd_parser          Command FIFO, picture state, macroblock sequencing    2,000
-   tmc_vector_decoder      MPEG-2 and MPEG-4 vector reconstruction with range    3,000
+   ======================  ====================================================  ==========  ==========
+   Unit                    Function                                              Estimate    Trial
+   ======================  ====================================================  ==========  ==========
+   tmc_cmd_parser          Command FIFO, picture state, macroblock sequencing    2,000       1,669
+   tmc_vector_decoder      MPEG-2 and MPEG-4 vector reconstruction with range    3,000       4,099
                            wrap, predictors, dual prime, chroma vectors
-   tmc_gmc_warp            Warp setup for one to three points, per-pixel         4,000
+   tmc_gmc_warp            Warp setup for one to three points, per-pixel         4,000       9,112
                            positions, segment windows
-   tmc_fetch_gen           Windows, edge clamping, slot allocation, beat         3,000
+   tmc_fetch_gen           Windows, edge clamping, slot allocation, beat         3,000       3,360
                            interval, request queue
-   tmc_ref_capture         Pass-through register, tag match, slot table,         2,500
-                           staging FIFOs, SRAM writes
-   tmc_row_fetch           SRAM read sequencing, edge-row repeat, row            3,000
-                           registers, mirroring, tap distribution
-   tmc_lane (x 8)          8-tap horizontal and vertical filters, half-pel and   3,500 each
+   tmc_ref_capture         Pass-through register, tag match, slot table,         2,500       3,964
+                           staging, SRAM writes
+   tmc_row_fetch           Window table, job queue, SRAM read sequencing,        3,000       18,285
+                           edge-row repeat, row registers, mirroring, tap
+                           distribution, output queue
+   tmc_lane (x 8)          8-tap horizontal and vertical filters, half-pel and   3,500 each  3,386 each
                            quarter-pel averages, GMC bilinear
-   tmc_recon               Bidirectional and dual-prime averages, residual add,  2,500
+   tmc_recon               Bidirectional and dual-prime averages, residual add,  2,500       1,903
                            saturation, output FIFO
-   tmc_resid_buf           Residual input and its two SRAMs                      800
-   tmc_apb_regs            APB3 register file, handshakes to the core            1,500
-   Total                                                                         about 50,000
-   ======================  ====================================================  ==========
+   tmc_resid_buf           Residual input and its two SRAMs                      800         1,021
+   tmc_apb_regs            APB3 register file, handshakes to the core            1,500       766
+   Total                                                                         50,000      71,578
+   ======================  ====================================================  ==========  ==========
+
+The row fetch and the GMC warp exceed their estimates. The row fetch holds
+a 16-entry window table, an 8-entry job queue, an 8-entry output queue and
+16 byte selectors of 24 inputs each; the warp keeps 48-bit setup registers
+and per-lane position steppers. Fewer lanes would not bring the total near
+50,000 (six lanes save about 6,800 cells), so ``LANES`` stays at 8.
 
 Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a
 wrapper (``tmc_sram_1r1w``, ``tmc_clock_gate``, ``tmc_sync`` and

@@ -25,7 +25,9 @@ Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
 Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
 were complete, to count cells. It gave 69,763 cells and 17,162 flip-flops
 at ``LANES`` = 8. The flow's synthesis of the complete RTL (P1, P2) gives
-85,000 to 87,000. The lanes take about 2,650 cells each, so six lanes
-would still leave about 82,000 cells, and the block-column processing of
-this design ties one lane to each column of an 8x8 block: ``LANES`` stays
-at 8, the value nearest 50,000 that the design supports.
+85,000 to 87,000. A hierarchical trial synthesis of commit af160ed gives
+3,386 cells for each lane out of 71,578 (*Tawny-MC block specification*, section 2),
+so six lanes would still leave about 80,000 cells in the flow, and the
+block-column processing of this design ties one lane to each column of an
+8x8 block: ``LANES`` stays at 8, the value nearest 50,000 that the design
+supports.
