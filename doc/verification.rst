@@ -70,19 +70,25 @@ under 40 seconds, each with a watchdog.
    workload        Sustained bidirectional frame-predicted quarter-pel MPEG-4
                    macroblocks with a fabric at the requested intervals; prints
                    ``FIGURE mb_cycles N`` and ``FIGURE lanes N``
-   mpeg2           Frame, field, 16x8 and dual prime in frame and field pictures
+   mpeg2           Frame, field, 16x8 and dual prime in frame and field pictures;
+                   ENABLE cleared after the MB word of each kind of macroblock,
+                   whose announced vectors must still be taken, and nothing more
    mpeg4           Half-pel with both rounding types, quarter-pel, four vectors,
-                   whole vectors, unrestricted vectors at all four edges
+                   whole vectors, unrestricted vectors at all four edges; ENABLE
+                   cleared after MB words as in mpeg2
    gmc             One to three points at 1/2 to 1/16 pel, extreme warps
    stalls          Random gaps and back-pressure on every valid/ready port and a
                    fabric with random latency
    badfabric       A fabric that breaks the beat interval: ``STATUS.DROP`` and
                    ``DROP_COUNT`` must show it
    core_reset      Core reset alone in mid-traffic with another instance's beats
-                   on the bus, stale beats counted, an access in the first cycle
-                   after release, ``ref_out`` unbroken
-   apb_reset       APB reset alone in mid-traffic, ENABLE back at 0, accepted
+                   on the bus, stale beats counted, beats at the last edge in
+                   reset and the first after release not counted, an access in
+                   the first cycle after release, ``ref_out`` unbroken
+   apb_reset       APB reset alone in mid-traffic, held 100 APB cycles while the
+                   core keeps taking commands, ENABLE back at 0, accepted
                    macroblocks finish, an access in the first cycle after release
+                   that completes no earlier than the third ``clk_apb`` edge
    async_reset     Each reset asserted between clock edges with transfers offered:
                    none is accepted
    barrier         Consecutive P pictures whose first macroblocks reference the
