@@ -27,7 +27,7 @@ that produced it.
 |---|---|---|---|---|
 | Bench on RTL, 12 runs | all pass | 12 of 12 pass | `signoff --only bench`, c926301; rerun at ec20476 | closed |
 | Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | bench workload, ec20476 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants`, ec20476 | closed; 8 survivors are being answered |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants`, 2b37c60 | closed; 5 survivors change no port |
 | Coverage, lines and branches | 90% | passes | `signoff --only coverage`, c926301 | closed |
 | Standard cells | about 50,000 | 87,157 after synthesis | P2, ec20476 | open, see below |
 | Placed setup WNS at SS, 0.943 ns | -47 ps | -45.5 ps | P2, ec20476 | closed |
