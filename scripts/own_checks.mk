@@ -1,0 +1,42 @@
+# ============================================================================
+# own_checks.mk  Project checks beside the sign-off command
+# ============================================================================
+
+OWN_CHECKS := scan-shift-sim xstate-sim check-utilization check-clock check-slvt
+OPENROAD   := openroad -exit -no_splash -threads 3
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Latest database of the flow, or SCAN_ODB
+scan-shift-sim:
+	scripts/scan_shift_sim.sh
+
+xstate-sim:
+	scripts/xstate_sim.sh
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# 2_floorplan.odb, or UTIL_ODB
+check-utilization:
+	$(OPENROAD) scripts/check_utilization.tcl
+
+# Latest database with a clock tree, or CLOCK_ODB; SS and FF in turn
+check-clock:
+	$(OPENROAD) scripts/check_clock.tcl
+
+# Latest database, or SLVT_ODB
+check-slvt:
+	$(OPENROAD) scripts/check_slvt.tcl
