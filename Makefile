@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Tawny-MC flow from RTL through placement
+# Makefile  Tawny-MC flow from RTL to GDS and sign-off
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -9,6 +9,7 @@ BUILD   := build/flow
 RESULTS := $(BUILD)/results
 STAMPS  := $(BUILD)/stamps
 CONFIG  := flow/config.mk
+BACKEND := flow/backend.mk
 SIGNOFF := signoff/tawny_mc.toml
 
 # The platform sets its own list, so the flow takes this one from here.
@@ -18,8 +19,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL := $(if $(strip $(TMC_VERILOG_FILES)),$(TMC_VERILOG_FILES),\
         $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-        DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+# Stages from the clock tree on read backend.mk, which adds the corners
+# and the stage settings to config.mk
+ORFS      = $(call orfs,$(CONFIG))
+ORFS_BACK = $(call orfs,$(BACKEND))
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/$(1) \
         WORK_HOME=$(CURDIR)/$(BUILD) \
         RESULTS_DIR=$(CURDIR)/$(RESULTS) \
         LOG_DIR=$(CURDIR)/$(BUILD)/logs \
@@ -30,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place gp early check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff gp early check-floorplan picture ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -106,9 +111,55 @@ place: $(RESULTS)/3_place.odb
 gp: $(RESULTS)/3_3_place_gp.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair at SS and FF
+# ----------------------------------------------------------------------------
+BACKEND_FILES := $(CONFIG) $(BACKEND) flow/timing_report.tcl constraints/tawny_mc_func.sdc
+
+$(eval $(call stamp,4_cts,$(RESULTS)/3_place.odb $(BACKEND_FILES) flow/cts.mk flow/cts.tcl flow/cts_post.tcl))
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sum
+	$(ORFS_BACK) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,5_1_grt,$(RESULTS)/4_cts.odb $(BACKEND_FILES) flow/route.mk flow/route.tcl flow/route_post.tcl))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
+	$(ORFS_BACK) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.mk))
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route.sum
+	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill, final report and GDS
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,6_final,$(RESULTS)/5_route.odb $(BACKEND_FILES) flow/final.mk flow/final.tcl))
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final.sum
+	$(ORFS_BACK) do-finish
+	$(ORFS_BACK) do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The project's own checks run even when the sign-off command fails, and
+# the target then fails with it.
+signoff: final
+	signoff run $(SIGNOFF) -j $(NUM_CORES); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# The placed database to check; CI stops at global placement.
+# The placed database to check
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
 early: $(CHECK_ODB)
@@ -118,11 +169,13 @@ check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=$(CONFIG) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# CI checks the legalized placement: keep-outs and the supplies of the
+# buffers that placement adds are only final after detailed placement.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage
-	$(MAKE) gp
-	$(MAKE) early CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 # The project's own sign-off scripts
 -include scripts/own_checks.mk

@@ -3,7 +3,7 @@
 # ============================================================================
 include = "signoff/tawny_mc.limits.toml"
 design  = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/results/1_synth.v"
@@ -56,3 +56,29 @@ reason = "tied off by the SoC and never changed"
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# The chip's M8 straps cross the M7 supply pins every 20 um, VDD and VSS
+# 10 um apart, and each crossing feeds the grid
+sources.VDD = [
+    ["M7", 4.868,  10.0], ["M7", 15.668,  10.0], ["M7", 26.468,  10.0], ["M7", 37.268,  10.0], ["M7", 48.068,  10.0], ["M7", 58.868,  10.0], ["M7", 69.668,  10.0], ["M7", 80.468,  10.0], ["M7", 91.268,  10.0], ["M7", 102.068,  10.0], ["M7", 112.868,  10.0], ["M7", 123.668,  10.0], ["M7", 134.468,  10.0], ["M7", 145.268,  10.0],
+    ["M7", 4.868,  30.0], ["M7", 15.668,  30.0], ["M7", 26.468,  30.0], ["M7", 37.268,  30.0], ["M7", 48.068,  30.0], ["M7", 58.868,  30.0], ["M7", 69.668,  30.0], ["M7", 80.468,  30.0], ["M7", 91.268,  30.0], ["M7", 102.068,  30.0], ["M7", 112.868,  30.0], ["M7", 123.668,  30.0], ["M7", 134.468,  30.0], ["M7", 145.268,  30.0],
+    ["M7", 4.868,  50.0], ["M7", 15.668,  50.0], ["M7", 26.468,  50.0], ["M7", 37.268,  50.0], ["M7", 48.068,  50.0], ["M7", 58.868,  50.0], ["M7", 69.668,  50.0], ["M7", 80.468,  50.0], ["M7", 91.268,  50.0], ["M7", 102.068,  50.0], ["M7", 112.868,  50.0], ["M7", 123.668,  50.0], ["M7", 134.468,  50.0], ["M7", 145.268,  50.0],
+    ["M7", 4.868,  70.0], ["M7", 15.668,  70.0], ["M7", 26.468,  70.0], ["M7", 37.268,  70.0], ["M7", 48.068,  70.0], ["M7", 58.868,  70.0], ["M7", 69.668,  70.0], ["M7", 80.468,  70.0], ["M7", 91.268,  70.0], ["M7", 102.068,  70.0], ["M7", 112.868,  70.0], ["M7", 123.668,  70.0], ["M7", 134.468,  70.0], ["M7", 145.268,  70.0],
+    ["M7", 4.868,  90.0], ["M7", 15.668,  90.0], ["M7", 26.468,  90.0], ["M7", 37.268,  90.0], ["M7", 48.068,  90.0], ["M7", 58.868,  90.0], ["M7", 69.668,  90.0], ["M7", 80.468,  90.0], ["M7", 91.268,  90.0], ["M7", 102.068,  90.0], ["M7", 112.868,  90.0], ["M7", 123.668,  90.0], ["M7", 134.468,  90.0], ["M7", 145.268,  90.0],
+    ["M7", 4.868, 110.0], ["M7", 15.668, 110.0], ["M7", 26.468, 110.0], ["M7", 37.268, 110.0], ["M7", 48.068, 110.0], ["M7", 58.868, 110.0], ["M7", 69.668, 110.0], ["M7", 80.468, 110.0], ["M7", 91.268, 110.0], ["M7", 102.068, 110.0], ["M7", 112.868, 110.0], ["M7", 123.668, 110.0], ["M7", 134.468, 110.0], ["M7", 145.268, 110.0],
+    ["M7", 4.868, 130.0], ["M7", 15.668, 130.0], ["M7", 26.468, 130.0], ["M7", 37.268, 130.0], ["M7", 48.068, 130.0], ["M7", 58.868, 130.0], ["M7", 69.668, 130.0], ["M7", 80.468, 130.0], ["M7", 91.268, 130.0], ["M7", 102.068, 130.0], ["M7", 112.868, 130.0], ["M7", 123.668, 130.0], ["M7", 134.468, 130.0], ["M7", 145.268, 130.0],
+    ["M7", 4.868, 150.0], ["M7", 15.668, 150.0], ["M7", 26.468, 150.0], ["M7", 37.268, 150.0], ["M7", 48.068, 150.0], ["M7", 58.868, 150.0], ["M7", 69.668, 150.0], ["M7", 80.468, 150.0], ["M7", 91.268, 150.0], ["M7", 102.068, 150.0], ["M7", 112.868, 150.0], ["M7", 123.668, 150.0], ["M7", 134.468, 150.0], ["M7", 145.268, 150.0],
+    ["M7", 4.868, 170.0], ["M7", 15.668, 170.0], ["M7", 26.468, 170.0], ["M7", 37.268, 170.0], ["M7", 48.068, 170.0], ["M7", 58.868, 170.0], ["M7", 69.668, 170.0], ["M7", 80.468, 170.0], ["M7", 91.268, 170.0], ["M7", 102.068, 170.0], ["M7", 112.868, 170.0], ["M7", 123.668, 170.0], ["M7", 134.468, 170.0], ["M7", 145.268, 170.0],
+    ["M7", 4.868, 190.0], ["M7", 15.668, 190.0], ["M7", 26.468, 190.0], ["M7", 37.268, 190.0], ["M7", 48.068, 190.0], ["M7", 58.868, 190.0], ["M7", 69.668, 190.0], ["M7", 80.468, 190.0], ["M7", 91.268, 190.0], ["M7", 102.068, 190.0], ["M7", 112.868, 190.0], ["M7", 123.668, 190.0], ["M7", 134.468, 190.0], ["M7", 145.268, 190.0],
+]
+sources.VSS = [
+    ["M7", 3.780,  20.0], ["M7", 14.580,  20.0], ["M7", 25.380,  20.0], ["M7", 36.180,  20.0], ["M7", 46.980,  20.0], ["M7", 57.780,  20.0], ["M7", 68.580,  20.0], ["M7", 79.380,  20.0], ["M7", 90.180,  20.0], ["M7", 100.980,  20.0], ["M7", 111.780,  20.0], ["M7", 122.580,  20.0], ["M7", 133.380,  20.0], ["M7", 144.180,  20.0],
+    ["M7", 3.780,  40.0], ["M7", 14.580,  40.0], ["M7", 25.380,  40.0], ["M7", 36.180,  40.0], ["M7", 46.980,  40.0], ["M7", 57.780,  40.0], ["M7", 68.580,  40.0], ["M7", 79.380,  40.0], ["M7", 90.180,  40.0], ["M7", 100.980,  40.0], ["M7", 111.780,  40.0], ["M7", 122.580,  40.0], ["M7", 133.380,  40.0], ["M7", 144.180,  40.0],
+    ["M7", 3.780,  60.0], ["M7", 14.580,  60.0], ["M7", 25.380,  60.0], ["M7", 36.180,  60.0], ["M7", 46.980,  60.0], ["M7", 57.780,  60.0], ["M7", 68.580,  60.0], ["M7", 79.380,  60.0], ["M7", 90.180,  60.0], ["M7", 100.980,  60.0], ["M7", 111.780,  60.0], ["M7", 122.580,  60.0], ["M7", 133.380,  60.0], ["M7", 144.180,  60.0],
+    ["M7", 3.780,  80.0], ["M7", 14.580,  80.0], ["M7", 25.380,  80.0], ["M7", 36.180,  80.0], ["M7", 46.980,  80.0], ["M7", 57.780,  80.0], ["M7", 68.580,  80.0], ["M7", 79.380,  80.0], ["M7", 90.180,  80.0], ["M7", 100.980,  80.0], ["M7", 111.780,  80.0], ["M7", 122.580,  80.0], ["M7", 133.380,  80.0], ["M7", 144.180,  80.0],
+    ["M7", 3.780, 100.0], ["M7", 14.580, 100.0], ["M7", 25.380, 100.0], ["M7", 36.180, 100.0], ["M7", 46.980, 100.0], ["M7", 57.780, 100.0], ["M7", 68.580, 100.0], ["M7", 79.380, 100.0], ["M7", 90.180, 100.0], ["M7", 100.980, 100.0], ["M7", 111.780, 100.0], ["M7", 122.580, 100.0], ["M7", 133.380, 100.0], ["M7", 144.180, 100.0],
+    ["M7", 3.780, 120.0], ["M7", 14.580, 120.0], ["M7", 25.380, 120.0], ["M7", 36.180, 120.0], ["M7", 46.980, 120.0], ["M7", 57.780, 120.0], ["M7", 68.580, 120.0], ["M7", 79.380, 120.0], ["M7", 90.180, 120.0], ["M7", 100.980, 120.0], ["M7", 111.780, 120.0], ["M7", 122.580, 120.0], ["M7", 133.380, 120.0], ["M7", 144.180, 120.0],
+    ["M7", 3.780, 140.0], ["M7", 14.580, 140.0], ["M7", 25.380, 140.0], ["M7", 36.180, 140.0], ["M7", 46.980, 140.0], ["M7", 57.780, 140.0], ["M7", 68.580, 140.0], ["M7", 79.380, 140.0], ["M7", 90.180, 140.0], ["M7", 100.980, 140.0], ["M7", 111.780, 140.0], ["M7", 122.580, 140.0], ["M7", 133.380, 140.0], ["M7", 144.180, 140.0],
+    ["M7", 3.780, 160.0], ["M7", 14.580, 160.0], ["M7", 25.380, 160.0], ["M7", 36.180, 160.0], ["M7", 46.980, 160.0], ["M7", 57.780, 160.0], ["M7", 68.580, 160.0], ["M7", 79.380, 160.0], ["M7", 90.180, 160.0], ["M7", 100.980, 160.0], ["M7", 111.780, 160.0], ["M7", 122.580, 160.0], ["M7", 133.380, 160.0], ["M7", 144.180, 160.0],
+    ["M7", 3.780, 180.0], ["M7", 14.580, 180.0], ["M7", 25.380, 180.0], ["M7", 36.180, 180.0], ["M7", 46.980, 180.0], ["M7", 57.780, 180.0], ["M7", 68.580, 180.0], ["M7", 79.380, 180.0], ["M7", 90.180, 180.0], ["M7", 100.980, 180.0], ["M7", 111.780, 180.0], ["M7", 122.580, 180.0], ["M7", 133.380, 180.0], ["M7", 144.180, 180.0],
+]

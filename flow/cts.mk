@@ -1,0 +1,28 @@
+# ============================================================================
+# cts.mk  Clock tree and timing repair after it
+# ============================================================================
+
+export PRE_CTS_TCL  = $(TMC_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(TMC_ROOT)/flow/cts_post.tcl
+
+# SLVT buffers for the tree alone; the flip-flops stay LVT and RVT. Levels
+# are balanced across the clock gates, and small clusters keep the leaf
+# wire short. CTS_ARGS replaces the single settings, so all are given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -distance_between_buffers 60 \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+                  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+# Port budgets follow the tree, so the SDC is read again after it and the
+# repair runs in POST_CTS_TCL
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+
+# SRAM clocks, ahead of their neighbours (ps)
+export TMC_SRAM_CLOCK_LEAD = 22
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 12
+export SETUP_SLACK_MARGIN = 0

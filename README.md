@@ -77,8 +77,11 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/tawny_mc.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the placed
-database, and the floorplan and scan check. Other targets:
+the flow through global and detailed placement, `signoff run --early` on
+the placed database, and the floorplan and scan check. The checks read the
+legalized placement, because keep-outs and the supplies of the buffers
+that placement adds are final only after detailed placement. It takes
+about 35 minutes on 8 threads. Other targets:
 
 | Target | Result |
 |---|---|
