@@ -11,6 +11,9 @@ export TMC_UTILIZATION  = 0.53
 export TMC_ASPECT_RATIO = 1.27
 export TMC_CORE_MARGIN  = 1.08
 
+# Core fixed at RTL freeze, from 53% utilization of the netlist of run P2
+export TMC_CORE_SIZE    = 149.850 190.890
+
 # SRAM row: y band, channel inside a pair, gap between the pairs' backs
 # and the least gap at each end of the row
 export TMC_SRAM_ROW_Y     = 24 60

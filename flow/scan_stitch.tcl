@@ -65,8 +65,12 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock [$inst getName]
 }
 
-# A synchronizer's first stage takes D from a flip-flop of the other clock
+# A synchronizer's first stage takes D from a flip-flop of the other clock.
+# The synchronizers' synchronous reset puts a gate ahead of D, so their
+# first stages are also known by the register name of tmc_sync and
+# tmc_reset_sync.
 proc first_stage {name} {
+    if {[string match "*.stage_first*" $name]} { return 1 }
     lassign [dict get $::flops $name] inst x y scan_input output clock
     set source [signal_source [[$inst findITerm D] getNet]]
     if {$source eq "" || [string match "*dbBTerm*" $source]} { return 0 }

@@ -367,6 +367,8 @@ check scan_cells [expr {[llength $plain] == 0 && [llength $unmuxed] == 0}] \
 
 # Follow each chain from scan_in to scan_out
 proc first_stage {inst} {
+    # the synchronizers' own first-stage register, whose D has a reset gate
+    if {[string match "*.stage_first*" [$inst getName]]} { return 1 }
     set source [signal_source [[$inst findITerm D] getNet]]
     if {$source eq "" || [string match "*dbBTerm*" $source]} { return 0 }
     set driver [$source getInst]
