@@ -38,3 +38,21 @@ changes of the cell count no longer move it.
 
 The outline is larger than the plan's estimate of 122 x 155 um because the
 cell count is larger (87,157 cells against 50,000; runs S1 and P2).
+
+2 Scan chain end
+================
+
+The freeze commit also corrects the scan stitching. In runs P2 and C1,
+chain 2 ended on ``u_apb_regs.u_config_sync_core.stage_first[0]``, the
+first stage of a synchronizer, which sign-off's crossing check rejects.
+The synchronizer's synchronous reset puts a gate ahead of its D input, so
+the stitcher's test for a flip-flop fed from the other clock missed it.
+The stitcher and the floorplan check now also recognize the first stages
+by the register name of ``tmc_sync`` and ``tmc_reset_sync``. The check
+fails on the P2 database::
+
+   FAIL  chain_2  1085 cells on clk_core ends on synchronizer first stage u_apb_regs.u_config_sync_core.stage_first\[0\]$_SDFF_PN0_
+
+A rebuild from a clean clone at this commit, through placement, passed
+all checks with chain 2 ending on ``stage_second[0]``. The routed
+database of run R1 predates the fix; the next whole run rebuilds it.

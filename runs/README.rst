@@ -21,6 +21,7 @@ clock tree use ideal clocks.
    C1a  269fc14   clock tree   -264.1     -39,460     -98.5 SS    n/a       n/a        stopped        C1_clock_tree.rst
    C1b  269fc14   clock tree   +0.3       0           -19.8 FF    n/a       n/a        16,831 design  C1_clock_tree.rst
    R1   269fc14   global route -1.0       -1.8        +11.4 FF    0         n/a        16,879 design  R1_routing.rst
+   F1   b022220   floorplan    n/a        n/a         n/a         n/a       n/a        29,345.5 die   F1_rtl_freeze.rst
    ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
