@@ -50,3 +50,9 @@ Detailed routing was the longest step. Its first pass ran at about
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 60% with 10244 violations.
        elapsed time = 00:28:04, memory = 24180.69 (MB).
+
+The first pass ended with 17,868 violations, and the second pass started
+with more (27,508 at its first tenth). The detailed route had not ended
+when this record was written, so no DRC count, extracted timing or GDS
+exists yet for this database; it also predates the scan-chain fix of
+run F1.

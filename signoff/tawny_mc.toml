@@ -51,6 +51,39 @@ scheme = "static"
 from   = ["inst_id"]
 reason = "tied off by the SoC and never changed"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.config_request", "u_apb_regs.config_seen", "u_apb_regs.config_missing",
+          "u_apb_regs.status_request_core", "u_apb_regs.status_seen"]
+reason = "requests and acknowledges of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.config_hold"]
+reason = "configuration holding register, loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.status_hold_core"]
+reason = "status holding register, captured in the APB domain on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]",
+          "req_data[5]", "req_data[6]", "req_data[7]", "req_data[44]", "req_data[45]"]
+reason = "reserved bits of the request word and the unused slot bits of its tag read zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 16 bits, so the upper write data is not stored"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
