@@ -74,8 +74,9 @@ both are high. Once valid is high, it stays high and the data stays stable
 until the transfer. Ready may rise and fall freely. The reference return
 has no ready.
 
-In functional mode ``scan_en`` and ``scan_mode`` are held low and
-``scan_out`` is low.
+In functional mode ``scan_en`` and ``scan_mode`` are held low. Each
+``scan_out`` bit is the output of the last flip-flop of its chain, so it
+toggles in functional mode and carries no meaning outside scan shift.
 
 2 Clocks and resets
 ===================
