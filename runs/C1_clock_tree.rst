@@ -2,9 +2,9 @@
 .. C1_clock_tree.rst  Clock tree and repair at SS and FF
 .. ===========================================================================
 
-######################################
+#######################################
 Run C1: clock tree and repair at SS, FF
-######################################
+#######################################
 
 The placed database of run P2 was taken through the clock tree stage
 (``make cts``, flow/cts.mk) on 8 threads. The stage swaps the 261 clock
@@ -68,7 +68,7 @@ placement parasitics and the clock wire on M5.
    ================================  ===============  ===================  ===================
    Item                              P2 (placed)      C1b, before repair   C1b, after repair
    ================================  ===============  ===================  ===================
-   Setup WNS at SS                   -45.5 ps (ideal) -83.5 ps             +0.3 ps
+   Setup WNS at SS                   -45.5 ps, ideal  -83.5 ps             +0.3 ps
    Setup TNS at SS                   -337.5 ps        -5,705 ps            0
    Hold WNS at SS                    not run          -73.5 ps             +5.2 ps
    Hold WNS at FF                    not run          -70.4 ps             -19.8 ps
@@ -97,3 +97,17 @@ hold buffers (5.8% of area) follow from that spread, since most of them
 sit on shift paths between neighbouring chains' flip-flops of different
 branches. A trunk and balanced taps of the project's own, with the gated
 branches listed for the tree builder, is the next step.
+
+The project's clock check (``make own-checks``) read the same database
+with the same wire model. Its lines at SS::
+
+   SS  FAIL  insertion  365.4 ps at u_row_fetch.g_lane\[5\].u_lane.dl_fy\[0\]$_DFF_P_/CLK (350)
+   SS  info  earliest   161.7 ps at u_sram_chroma_bwd.u_write_gate.u_icg/CLK
+   SS  info  leaves     80.0 ps of skew without the clock gates' own pins
+   SS  FAIL  skew       203.6 ps over 16551 sinks (80)
+
+At FF it gave 235.0 ps of insertion and 66.4 ps over the flip-flops and
+SRAM pins. The earliest sinks are the SRAM gates' own clock pins, which
+the search hangs high in the tree so that the pins behind them come
+early. The scan shift, four-state, utilization and SLVT checks passed
+(SLVT 10.1% of cells).

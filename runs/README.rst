@@ -12,23 +12,26 @@ clock tree use ideal clocks.
 
 .. table:: Runs
 
-   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
-   Run  Commit    Stage        WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC count  Area (um2)     Record
-   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
-   S1   c29f260   synthesis    n/a        n/a         n/a         n/a       n/a        9,240 (RVT)    trial count, below
-   P1   c926301   placement    -177.4     -7,551      not run     not run   not run    13,738 cells   P1_first_placement.rst
-   P2   ec20476   placement    -45.5      -337.5      not run     not run   not run    13,900 cells   P2_placement_after_fixes.rst
-   C1a  269fc14   clock tree   -264.1     -39,460     -98.5 SS    n/a       n/a        stopped        C1_clock_tree.rst
-   C1b  269fc14   clock tree   +0.3       0           -19.8 FF    n/a       n/a        16,831 design  C1_clock_tree.rst
-   R1   269fc14   global route -1.0       -1.8        +11.4 FF    0         n/a        16,879 design  R1_routing.rst
-   F1   b022220   floorplan    n/a        n/a         n/a         n/a       n/a        29,345.5 die   F1_rtl_freeze.rst
-   ===  ========  ===========  =========  ==========  ==========  ========  =========  =============  ==========================
+   ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
+   Run  Commit    Stage         WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC count  Area (um2)     Record
+   ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
+   S1   c29f260   synthesis     n/a        n/a         n/a         n/a       n/a        9,240 (RVT)    trial count, below
+   P1   c926301   placement     -177.4     -7,551      not run     not run   not run    13,738 cells   P1_first_placement.rst
+   P2   ec20476   placement     -45.5      -337.5      not run     not run   not run    13,900 cells   P2_placement_after_fixes.rst
+   C1a  269fc14   clock tree    -264.1     -39,460     -98.5 SS    n/a       n/a        stopped        C1_clock_tree.rst
+   C1b  269fc14   clock tree    +0.3       0           -19.8 FF    n/a       n/a        16,831 design  C1_clock_tree.rst
+   R1   269fc14   global route  -1.0       -1.8        +11.4 FF    0         n/a        16,879 design  R1_routing.rst
+   R1   269fc14   detail route  not done   not done    not done    0         27,508 *   16,879 design  R1_routing.rst
+   V1   d24835a   sign-off      not run    not run     not run     0         not run    16,879 design  V1_signoff_global_route.rst
+   F1   b022220   floorplan     n/a        n/a         n/a         n/a       n/a        29,345.5 die   F1_rtl_freeze.rst
+   ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
 From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that
-count.
+count. The DRC count marked * is the detailed router's own count after
+its first pass; the run did not end.
 
 Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
 were complete, to count cells. It gave 69,763 cells and 17,162 flip-flops
