@@ -17,10 +17,13 @@ pins along the north edge.
 
 ## Status
 
-The design has not been signed off, and no whole `signoff` run has been
-made yet. It has been taken from RTL through placement, the clock tree
-with repair at SS and FF, and global routing without overflow; detailed
-routing, GDS and the whole sign-off run are the next work. The RTL is
+The design has not been signed off. It has been taken from RTL through
+placement, the clock tree with repair at SS and FF, and global routing
+without overflow. Detailed routing did not converge (run R1: 27,508
+violations after its first pass, mostly on M2 and M3), so no GDS exists
+yet, and the one whole `signoff` run (V1) was made on the global-route
+database. A tree with less spread, which removes most of the 12,607 hold
+buffers, and wider routing on M4 and M5 are the next work. The RTL is
 frozen at commit ec20476 (run F1). The table gives each target against the
 figure measured so far, with the run and commit that produced it; the
 figures in this README come from the commits named in the table.
@@ -35,7 +38,12 @@ figures in this README come from the commits named in the table.
 | Placed setup WNS at SS, 0.943 ns | -47 ps | -45.5 ps | P2, ec20476 | closed |
 | Setup at SS after the tree and repair | 0 ps | +0.3 ps, placement parasitics | C1b, 269fc14 | open until extraction |
 | Hold at FF after the tree and repair | 0 ps | -19.8 ps, shift paths | C1b, 269fc14 | open |
-| Setup and hold, every mode and corner, extracted | 0 ps | not run | | open |
+| Setup and hold, every mode and corner, extracted | 0 ps | not run: no routed database | V1, d24835a | open |
+| Gate-level bench on the synthesized netlist | all pass | 12 of 12 | V1, d24835a | closed |
+| Gate-level bench on the final netlist | all pass | 0 of 12, at a wrong bench check since removed | V1, d24835a | open |
+| Final netlist equal to the synthesized one | proved | proved | V1, d24835a | closed for that database |
+| Final netlist against the RTL | equal | 33 outputs and 6,236 registers differ | V1, d24835a | open |
+| Detailed routing | no violation | stopped with 27,508 after the first pass | R1, 269fc14 | open |
 | Clock insertion at SS, FF | 350 ps | 365 ps, 235 ps | `make check-clock` on C1b | open |
 | Clock skew at SS, FF, all sinks | 80 ps | 204 ps, 128 ps (80, 66 ps over flip-flops and SRAMs) | `make check-clock` on C1b | open |
 | Utilization at the floorplan | 53% | 53.09% | `make check-utilization`, P2 | closed |
