@@ -88,7 +88,18 @@ the tracks::
    M6              475515         75475           15.87%             5 /  0 / 684
    Total          3527848        867379           24.59%            10 /  1 / 723
 
-That setting was therefore not taken into flow/route.tcl.
+A second trial at 0.4 on M2 and 0.3 on M3 had no overflow, took 35 s
+of routing in place of 138 s, and moved about 15% of the M2 demand and
+10% of the M3 demand to M4 and M5::
+
+   M2              501320        206666           41.22%             0 /  0 /  0
+   M3              860824        340529           39.56%             0 /  0 /  0
+   M4              717048        119508           16.67%             0 /  0 /  0
+   M5              710216        123773           17.43%             0 /  0 /  0
+   Total          3746840        864268           23.07%             0 /  0 /  0
+
+flow/route.tcl now sets these adjustments. Their effect on detailed
+routing has not been measured.
 
 4 Not checked
 =============
