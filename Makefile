@@ -151,9 +151,12 @@ final: $(RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # The project's own checks run even when the sign-off command fails, and
 # the target then fails with it.
+# The own checks are called through SUBMAKE, not $(MAKE), so that make -n
+# prints this recipe instead of running it.
+SUBMAKE = $(MAKE)
 signoff: final
 	signoff run $(SIGNOFF) -j $(NUM_CORES); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SUBMAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
