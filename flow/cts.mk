@@ -18,6 +18,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 
+# Scan chains are reordered after the tree in segments of this many cells
+# along their placement path (flow/scan_reorder.tcl)
+export TMC_SCAN_SEGMENT = 64
+
 # SRAM clocks, ahead of their neighbours (ps)
 export TMC_SRAM_CLOCK_LEAD = 22
 

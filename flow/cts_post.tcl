@@ -120,6 +120,10 @@ source $::env(TMC_FUNC_SDC)
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Shift paths ordered by clock arrival before hold repair
+source $::env(TMC_ROOT)/flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 report_corners $::env(REPORTS_DIR)/4_cts_timing.rpt "after the tree, before repair"
 report_tree $::env(REPORTS_DIR)/4_cts_clock.rpt
 
