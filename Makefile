@@ -130,9 +130,11 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.mk))
+include flow/droute.mk
+
+$(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.mk flow/droute.mk))
 $(RESULTS)/5_route.odb: $(STAMPS)/5_route.sum
-	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACK) $(TMC_DROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
