@@ -155,9 +155,12 @@ final: $(RESULTS)/6_final.gds
 # the target then fails with it.
 # The own checks are called through SUBMAKE, not $(MAKE), so that make -n
 # prints this recipe instead of running it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
 SUBMAKE = $(MAKE)
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF) -j $(NUM_CORES); status=$$?; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(SUBMAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
