@@ -78,3 +78,13 @@ after their targets, since no ungated buffer within 80 um is early enough.
 The segment length was not varied: the number of clock-net changes along
 a chain, and with it the hold buffers left, depends on the spread of each
 clock net across the chain's column more than on the segment.
+
+A trial on the database before repair, with the FF libraries alone and the
+same reorder, compared hold repair with the platform's buffers and with
+the HB delay cells freed (the flow bars every ``*xp*`` cell)::
+
+   HB=0 hold cells: BUFx2_ASAP7_75t_R 5632      (area +2.6%)
+   HB=1 hold cells: HB4xp67_ASAP7_75t_R 3373    (area +2.2%)
+
+The delay cells would remove another 40% of the hold cells. They were not
+used in this run.
