@@ -188,6 +188,9 @@ ci:
 # The project's own sign-off scripts
 -include scripts/own_checks.mk
 
+# Hand-off views and the checks on them
+-include scripts/views.mk
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
