@@ -13,3 +13,16 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M3 0.30
 
+
+# The tree builder puts a non-default rule on the root net of every gated
+# branch. Global routing counted up to 200 tracks of one such net in a
+# single gcell (congestion-5.rpt, clknet_0_u_row_fetch.g_table[7].entry_clk)
+# and did not converge, so the clock nets route with the default rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Routing: non-default rule taken off $ndr_nets clock nets"
