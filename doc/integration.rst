@@ -201,11 +201,13 @@ listed below.
    scan_mode      1      Scan mode, bypasses the reset synchronizers, low in
                          functional mode
    scan_in        16     Chain inputs
-   scan_out       16     Chain outputs, low in functional mode
+   scan_out       16     Chain outputs, meaningful only while shifting
    =============  =====  ============================================================
 
 The chain lengths follow from scan insertion and are delivered with the
-netlist.
+netlist. The order within a chain is set after the clock tree, so that
+neighbours on a chain share a clock branch wherever possible, and is
+delivered with the netlist as well.
 
 6 Hand-off views
 ================

@@ -297,8 +297,10 @@ crossings. ``inst_id`` is static and needs no synchronizer.
 
 The block has full scan. Every flip-flop except the reset synchronizer
 stages is a scan flip-flop (SDFHx1, or a multiplexer ahead of DFFASRHQNx1)
-on one of 16 chains, stitched after placement. Chain 15 holds the APB
-domain and chains 0 to 14 the core. Register groups of at least 16 bits
+on one of 16 chains, stitched after placement and reordered after the
+clock tree by clock arrival within short segments, which keeps most shift
+paths free of hold buffers. Chain 15 holds the APB domain and chains 0 to
+14 the core. Register groups of at least 16 bits
 with a load enable are clocked through ``tmc_clock_gate`` (an ICGx cell),
 whose test enable is ``scan_en``, so every gate is open in shift. The SRAM
 wrappers gate each port's clock with its enable.
