@@ -2,7 +2,7 @@
 # own_checks.mk  Project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS := scan-shift-sim xstate-sim check-utilization check-clock check-slvt
+OWN_CHECKS := scan-shift-sim xstate-sim rtl-miter check-utilization check-clock check-slvt
 OPENROAD   := openroad -exit -no_splash -threads 3
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -25,6 +25,10 @@ scan-shift-sim:
 
 xstate-sim:
 	scripts/xstate_sim.sh
+
+# Latest database of the flow, MITER_ODB, or the netlist in MITER_NETLIST
+rtl-miter:
+	scripts/rtl_miter.sh
 
 # ----------------------------------------------------------------------------
 # Layout
