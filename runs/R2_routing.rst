@@ -62,3 +62,30 @@ buffers. The stage took 27 minutes, 11 of them in pin access.
    Hold WNS at SS                  +19.2 ps           +25.9 ps
    Hold WNS at FF                  +11.4 ps           +12.0 ps
    ==============================  =================  =================
+
+2 Detailed route
+================
+
+Detailed routing (``make route``, at most 20 passes, flow/droute.mk) took
+85 minutes on 12 threads at up to 32 GB, 11 of them in pin access. The
+first pass left about as many violations as in run R1, mostly end-of-line
+keep-outs and shorts on M2, and the second cleared most of them::
+
+   [INFO DRT-0199]   Number of violations = 26659.
+   [INFO DRT-0199]   Number of violations = 3135.
+   [INFO DRT-0199]   Number of violations = 1787.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first pass took 24 minutes, against 65 minutes on 8 threads for the
+database of run C1b with 6,800 more cells. Antenna checking found no
+violation, and 114,268 fill and decap cells were placed::
+
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 16360 um^2 57% utilization.
+   Total wire length = 521386 um.
+   Total number of vias = 940524.
+
+No ECO was needed for routing violations.

@@ -11,6 +11,10 @@ puts $out "die [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill and decap cells would cover the whole core
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set box [$inst getBBox]
     set kind cell
     if {[$master isBlock]} {
