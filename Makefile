@@ -133,8 +133,16 @@ grt: $(RESULTS)/5_1_grt.odb
 include flow/droute.mk
 
 $(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.mk flow/droute.mk))
-$(RESULTS)/5_route.odb: $(STAMPS)/5_route.sum
-	$(ORFS_BACK) $(TMC_DROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sum
+	$(ORFS_BACK) $(TMC_DROUTE_VARS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database: Vt swaps for the slew limit (flow/eco.tcl)
+$(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl))
+$(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.sum
+	rm -f $@
+	$(ORFS_BACK) do-5_route.sdc
+	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 route: $(RESULTS)/5_route.odb
 

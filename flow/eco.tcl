@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.tcl  Slew repair on the routed database by Vt swaps
+# ============================================================================
+# Repair at global route works on estimated wire, and after extraction a
+# few long nets of the return bus miss the 320 ps transition limit at SS.
+# An LVT or RVT cell and its SLVT twin share one layout apart from the
+# threshold implant, so swapping the driver of such a net to SLVT changes
+# no placement and no wire.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(TMC_ROOT)/flow/timing_report.tcl
+
+set db     [ord::get_db]
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+close [open $report w]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics at both corners
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, before the swaps"
+
+# ----------------------------------------------------------------------------
+# Drivers of pins over the slew limit
+# ----------------------------------------------------------------------------
+proc slew_violators {} {
+    set file $::env(OBJECTS_DIR)/5_4_eco_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set pins {}
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+proc slew_driver {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq ""} { return "" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { return "" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { return [$driver getInst] }
+    }
+    return ""
+}
+
+set swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    set out [open $report a]
+    puts $out "round $round: [llength $pins] pins over the slew limit"
+    set changed 0
+    foreach pin $pins {
+        set inst [slew_driver $pin]
+        if {$inst eq ""} {
+            puts $out "  $pin: no driving cell"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
+            puts $out "  $pin: driver [$inst getName] is $master, left"
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+            puts $out "  $pin: no SLVT twin of $master"
+            continue
+        }
+        $inst swapMaster $twin
+        lappend swapped [$inst getName]
+        puts $out "  $pin: driver [$inst getName] $master to ${base}_ASAP7_75t_SL"
+        incr changed
+    }
+    close $out
+    if {$changed == 0} break
+}
+
+set left [slew_violators]
+set out [open $report a]
+puts $out "swapped [llength $swapped] drivers, [llength $left] pins over the limit left: $left"
+close $out
+puts "ECO: [llength $swapped] drivers swapped to SLVT, [llength $left] slew violations left"
+report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, after the swaps" append
+
+write_db $::env(RESULTS_DIR)/5_route.odb
