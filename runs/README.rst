@@ -24,6 +24,10 @@ clock tree use ideal clocks.
    R1   269fc14   detail route  not done   not done    not done    0         27,508 *   16,879 design  R1_routing.rst
    V1   d24835a   sign-off      not run    not run     not run     0         not run    16,879 design  V1_signoff_global_route.rst
    F1   b022220   floorplan     n/a        n/a         n/a         n/a       n/a        29,345.5 die   F1_rtl_freeze.rst
+   C2   5f99fb4   clock tree    +0.2       0           +11.6 FF    n/a       n/a        94,951 cells   C2_scan_reorder.rst
+   R2   fbab0df   global route  -0.5       -0.5        +12.0 FF    0         n/a        n/a            R2_routing.rst
+   R2   fbab0df   detail route  +10.3 **   0           +2.8 FF **  0         0          16,360 design  R2_routing.rst
+   V2   01b9441   sign-off      +10.3      0           +2.8 FF     0         0          13,982 cells   V2_signoff_routed.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
@@ -31,7 +35,9 @@ From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that
 count. The DRC count marked * is the detailed router's own count after
-its first pass; the run did not end.
+its first pass; the run did not end. Figures marked ** are the flow's
+own extracted timing after detailed routing. From run V2 on, area is the
+standard-cell area that sign-off reports, SRAMs aside.
 
 Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
 were complete, to count cells. It gave 69,763 cells and 17,162 flip-flops
