@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts grt route final signoff gp early check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -136,15 +136,23 @@ $(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.m
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sum
 	$(ORFS_BACK) $(TMC_DROUTE_VARS) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: Vt swaps for the slew limit (flow/eco.tcl)
+$(eval $(call stamp,5_route_copy,$(RESULTS)/5_3_fillcell.odb))
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
+	$(ORFS_BACK) do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# ECO trial on the routed database: Vt swaps for the slew limit
+# (flow/eco.tcl). Its database lost wire shapes in the GDS (run V3), so the
+# final stage does not take it.
 $(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl))
-$(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.sum
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	rm -f $@
 	$(ORFS_BACK) do-5_route.sdc
 	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
-route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill, final report and GDS

@@ -99,4 +99,4 @@ close $out
 puts "ECO: [llength $swapped] drivers swapped to SLVT, [llength $left] slew violations left"
 report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, after the swaps" append
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
