@@ -143,13 +143,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
 route: $(RESULTS)/5_route.odb
 
 # ECO trial on the routed database: Vt swaps for the slew limit
-# (flow/eco.tcl). Its database lost wire shapes in the GDS (run V3), so the
-# final stage does not take it.
+# (flow/eco.tcl). Its first version wrote the database after extraction,
+# which drops the router's patches (run V3), so the final stage does not
+# take it until a whole run has judged the corrected stage.
 $(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl))
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	rm -f $@
 	$(ORFS_BACK) do-5_route.sdc
-	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	TMC_ECO_STEP=choose $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_choose
+	TMC_ECO_STEP=apply $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	test -f $@
 
 eco: $(RESULTS)/5_4_eco.odb

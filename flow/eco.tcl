@@ -6,6 +6,10 @@
 # An LVT or RVT cell and its SLVT twin share one layout apart from the
 # threshold implant, so swapping the driver of such a net to SLVT changes
 # no placement and no wire.
+#
+# extract_parasitics drops the router's patches from the wires, so the
+# swaps are chosen in one session (TMC_ECO_STEP = choose) and applied to a
+# fresh copy of the routed database in a second (TMC_ECO_STEP = apply).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -13,6 +17,34 @@ source $::env(TMC_ROOT)/flow/timing_report.tcl
 
 set db     [ord::get_db]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set swaps  $::env(OBJECTS_DIR)/5_4_eco_swaps.txt
+
+# ----------------------------------------------------------------------------
+# Apply
+# ----------------------------------------------------------------------------
+if {$::env(TMC_ECO_STEP) eq "apply"} {
+    set block [ord::get_db_block]
+    set count 0
+    set stream [open $swaps]
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+            error "eco.tcl: unreadable line '$line' in $swaps"
+        }
+        set inst [$block findInst $name]
+        set twin [$db findMaster $master]
+        if {$inst eq "NULL" || $twin eq "NULL"} {
+            error "eco.tcl: cannot swap $name to $master"
+        }
+        $inst swapMaster $twin
+        incr count
+    }
+    close $stream
+    puts "ECO: $count drivers swapped in the routed database"
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit
+}
+
 close [open $report w]
 
 # ----------------------------------------------------------------------------
@@ -84,7 +116,7 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         $inst swapMaster $twin
-        lappend swapped [$inst getName]
+        lappend swapped [list [$inst getName] ${base}_ASAP7_75t_SL]
         puts $out "  $pin: driver [$inst getName] $master to ${base}_ASAP7_75t_SL"
         incr changed
     }
@@ -99,4 +131,8 @@ close $out
 puts "ECO: [llength $swapped] drivers swapped to SLVT, [llength $left] slew violations left"
 report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, after the swaps" append
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set stream [open $swaps w]
+foreach entry $swapped {
+    puts $stream [join $entry " "]
+}
+close $stream
