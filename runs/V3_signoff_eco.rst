@@ -76,7 +76,32 @@ stand in ``signoff/pending``.
 3 Own checks
 ============
 
-OWN_CHECKS
+``make own-checks`` ran on the final database of this run, with the
+parasitics of the final stage. Its lines::
+
+   scan_shift_sim: PASS
+   simulation: PASS, 16 chains shifted 1341 cycles at 10 ns
+   xstate_sim: PASS, 2000.0 ns after both resets
+   rtl_miter: +test=gmc              PASS  146812 core and 27689 apb cycles compared, 0 mismatching port samples
+   rtl_miter: PASS
+   PASS  utilization  53.09% (53% within 1 point)
+   SS  PASS  insertion  346.3 ps at u_sram_luma_fwd_top.u_macro/rclk (350)
+   SS  info  leaves     75.4 ps of skew without the clock gates' own pins
+   SS  FAIL  skew       193.2 ps over 16551 sinks (80)
+   FF  PASS  insertion  222.3 ps at u_ref_capture.pass_data\[195\]$_DFF_P_/CLK (350)
+   FF  info  leaves     58.0 ps of skew without the clock gates' own pins
+   FF  FAIL  skew       120.4 ps over 16551 sinks (80)
+   PASS  slvt 10437 of 95240 standard cells, 11.0% (28%)
+   own-checks: FAIL: check-clock
+
+With extracted parasitics the latest clock pin is 346.3 ps from the port
+at SS, within the 350 ps limit that the placement estimate of run C2
+missed (365.4 ps). The skew over every sink stays over its limit because
+the clock gates' own clock pins sit high in the tree, up to 193 ps ahead
+of the latest flip-flop; over the flip-flops and SRAM pins the spread is
+75.4 ps at SS and 58.0 ps at FF. All 12 runs of the miter passed on the
+final netlist. The run took 60 minutes in all: 5 for the final stage,
+39 for ``signoff run`` and 14 for the own checks.
 
 4 Figures
 =========
