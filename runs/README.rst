@@ -28,7 +28,7 @@ clock tree use ideal clocks.
    R2   fbab0df   global route  -0.5       -0.5        +12.0 FF    0         n/a        n/a            R2_routing.rst
    R2   fbab0df   detail route  +10.3 **   0           +2.8 FF **  0         0          16,360 design  R2_routing.rst
    V2   01b9441   sign-off      +10.3      0           +2.8 FF     0         0          13,982 cells   V2_signoff_routed.rst
-   V3   782f474   sign-off      +10.3      0           +2.8 FF     0         18,264 *** 13,982 cells   V3_signoff_eco.rst
+   V3   782f474   sign-off      +10.3      0           +2.8 FF     0         18,264 #   13,982 cells   V3_signoff_eco.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
@@ -39,7 +39,7 @@ count. The DRC count marked * is the detailed router's own count after
 its first pass; the run did not end. Figures marked ** are the flow's
 own extracted timing after detailed routing. From run V2 on, area is the
 standard-cell area that sign-off reports, SRAMs aside. The DRC count
-marked *** comes from a database whose ECO dropped the router's patches
+marked # comes from a database whose ECO dropped the router's patches
 (run V3); the same routing without the ECO had none (run V2).
 
 Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
