@@ -213,17 +213,17 @@ ISO/IEC 14496-2 clause 7.8.4, in the range -16384 to 16383.
 
 .. table:: Motion types and the vectors that follow an MB word
 
-   =====  ============  ===============================  =====================
-   Value  Name          Pictures                         Vectors per direction
-   =====  ============  ===============================  =====================
-   0      frame         MPEG-2 frame, MPEG-4 (1MV)       1
-   1      field         MPEG-2 frame (two field vectors) 2 in a frame picture,
-                        and MPEG-2 field (16x16)         1 in a field picture
-   2      16x8          MPEG-2 field                     2
-   3      dual_prime    MPEG-2 frame and field, P only   1 (forward only)
-   4      four_vector   MPEG-4 (4MV, and B-VOP direct)   4
-   5      gmc           MPEG-4 S-VOP                     0 (forward only)
-   =====  ============  ===============================  =====================
+   =====  ============  ================================  =====================
+   Value  Name          Pictures                          Vectors per direction
+   =====  ============  ================================  =====================
+   0      frame         MPEG-2 frame, MPEG-4 (1MV)        1
+   1      field         MPEG-2 frame (two field vectors)  2 in a frame picture,
+                        and MPEG-2 field (16x16)          1 in a field picture
+   2      16x8          MPEG-2 field                      2
+   3      dual_prime    MPEG-2 frame and field, P only    1 (forward only)
+   4      four_vector   MPEG-4 (4MV, and B-VOP direct)    4
+   5      gmc           MPEG-4 S-VOP                      0 (forward only)
+   =====  ============  ================================  =====================
 
 The vectors follow the MB word immediately, forward ones first, each
 direction in the order r = 0, 1, 2, 3. With ``direction`` 0 no vector

@@ -2,9 +2,9 @@
 .. C2_scan_reorder.rst  Scan chains reordered by clock arrival
 .. ===========================================================================
 
-###########################################
+############################################
 Run C2: scan chains reordered after the tree
-###########################################
+############################################
 
 Run C1b needed 12,607 hold buffers, and most of them sat on scan inputs.
 A census of its database before repair, at FF with the clock wire on M5,
