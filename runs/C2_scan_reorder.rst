@@ -54,7 +54,7 @@ The table compares the two runs, with placement parasitics.
    ================================  ===================  ===================
    Item                              C1b                  C2
    ================================  ===================  ===================
-   Hold WNS, TNS at FF before repair -70.4, -40,895 ps    -70.4, -24,046 ps
+   Hold WNS, TNS at FF, before       -70.4, -40,895 ps    -70.4, -24,046 ps
    Hold endpoints repaired           8,994                3,331
    Hold buffers                      12,607               5,812
    Setup WNS at SS after repair      +0.3 ps              +0.2 ps
