@@ -2,7 +2,8 @@
 # own_checks.mk  Project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS := scan-shift-sim xstate-sim rtl-miter check-utilization check-clock check-slvt
+OWN_CHECKS := scan-shift-sim xstate-sim rtl-miter check-utilization check-clock check-slvt \
+              views check-liberty check-abutment
 OPENROAD   := openroad -exit -no_splash -threads 3
 
 .PHONY: own-checks $(OWN_CHECKS)

@@ -57,7 +57,8 @@ commits named in the table. The RTL is frozen at commit ec20476 (run F1).
 | No control output unknown after reset | none | passes | `make xstate-sim`, V3 | closed |
 | SLVT share | 28% | 11.0% of cells | `make check-slvt`, V3 | closed |
 | Port budgets | as locked | met in both modes | V3, 782f474 | closed |
-| Liberty models, abutment check | 10 ps, 20 ps skew | not yet judged | | open |
+| Liberty models SS, TT, FF against extracted timing | 10 ps | setup and hold arcs within 0.6 ps; clock-to-output arcs up to 95.2, 58.8, 39.4 ps off | `make check-liberty` on V3 | open |
+| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +225.3, +548.9 ps; hold +299.0, +138.9 ps | `make check-abutment` on V3 | closed |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
@@ -131,7 +132,9 @@ about 35 minutes on 8 threads. Other targets:
 | `make check-floorplan` | Floorplan and scan targets held to the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree with repair, global route, detailed route with the ECO stage, GDS |
 | `make signoff` | GDS from a clean checkout, then `signoff run` and the project's own checks |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
+| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make eco` | ECO trial on the routed database (Vt swaps for the slew limit), not taken by the final stage |
 | `make picture` | Density picture of the placed database |
 | `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
 
