@@ -28,7 +28,9 @@ from a slew ECO that, as found in that run, dropped the router's patches,
 so routing, DRC and LVS failed there. The same routing without the ECO
 passed all three in run V2, and the flow at this commit builds that
 routing again: the ECO is out of the route chain until a whole run judges
-its corrected form. The misses are listed below and in `signoff/pending`,
+its corrected form. The hand-off views and their Liberty and abutment
+checks joined the own checks after run V3 and were run on its final
+database separately. The misses are listed below and in `signoff/pending`,
 each with its figure. The figures in this README come from the runs and
 commits named in the table. The RTL is frozen at commit ec20476 (run F1).
 
