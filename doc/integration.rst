@@ -38,10 +38,48 @@ the SoC ties off as below.
    3         2'b11         ``ref_in_*`` from instance 2, ``ref_out_*`` open
    ========  ============  ===============================================
 
-The tie-offs must be static. No reset changes the instance number, and the
-tag of every request and beat carries it.
+The tie-offs must be static. No reset changes the instance number. The
+tag of every request and beat is ``{inst_id, slot}`` (request bits 47:40
+and ``ref_in_tag``), and an instance captures only the beats whose
+instance field equals its own ``inst_id``.
 
-1.2 Return bus
+1.2 Pin map
+-----------
+
+The outline is 152.010 x 193.050 um (run F1). Every signal pin sits on
+the die edge, and the pins of each edge are placed as listed below. The
+positions are those of the flow's pin placement on this outline.
+
+.. table:: Pins by edge
+
+   =====  ============================================  =====  ===========================================
+   Edge   Ports                                         Layer  Position
+   =====  ============================================  =====  ===========================================
+   West   ``ref_in_valid``, ``ref_in_tag[7:0]``,        M4,    y 3.1 to 19.9 um. Bits in the order valid,
+          ``ref_in_data[255:0]`` (265 pins)             M6     tag 0 to 7, data 0 to 255 alternate
+                                                               between M4 (133 pins from y 5.148 um at a
+                                                               0.096 um pitch) and M6 (132 pins from
+                                                               y 3.088 um at a 0.128 um pitch), starting
+                                                               on M4
+   East   ``ref_out_*`` (265 pins)                      M4,    Each bit at the y and on the layer of the
+                                                        M6     same bit of ``ref_in_*``
+   North  ``cmd_*``, ``req_*``, ``res_*``, ``pix_*``    M5     x 2.0 to 138.8 um at a 0.528 um pitch, in
+          (248 pins)                                           that order from west to east, with four
+                                                               empty places between groups
+   South  ``clk_core``                                  M5     x 0.5 um, the south-west corner
+   South  ``scan_in[15]``, ``scan_out[15]``,            M5     x 3.0 to 27.5 um at a 0.288 um pitch
+          ``clk_apb``, ``rst_apb_n``, ``apb_*``
+          (86 pins)
+   South  ``rst_core_n``, ``inst_id[1:0]``,             M5     x 28.9 to 30.1 um at a 0.288 um pitch
+          ``scan_en``, ``scan_mode``
+   South  ``scan_in[i]``, ``scan_out[i]``, chains 0     M5     Pairs 0.48 um apart, every 7.9 um from
+          to 14                                                x 31.5 um
+   =====  ============================================  =====  ===========================================
+
+The supply pins are the M7 straps (section 4). No signal is routed above
+M7, so M8 and M9 are free for the chip's grid over the whole outline.
+
+1.3 Return bus
 --------------
 
 Each instance registers every beat once and drives it unchanged on
@@ -53,10 +91,22 @@ row keeps its return path while any one instance is held in reset.
 The bus between neighbours is budgeted at 330 ps on each side, with at
 most 20 ps between the ``clk_core`` pins of neighbouring instances. The
 two-instance check of the hand-off (section 6) covers this joint at SS and
-FF. The fabric's own drive into instance 0 must meet the ``ref_in_*``
-input budget.
+FF. On the views of the final database of run V3 it leaves the slacks
+below.
 
-1.3 Port timing
+.. table:: Two-instance check, 20 ps between the clock pins
+
+   ======  ==========  ==========
+   Corner  Setup       Hold
+   ======  ==========  ==========
+   SS      +225.3 ps   +299.0 ps
+   FF      +548.9 ps   +138.9 ps
+   ======  ==========  ==========
+
+The fabric's own drive into instance 0 must meet the ``ref_in_*`` input
+budget.
+
+1.4 Port timing
 ---------------
 
 The SoC drives and loads every other port within the budgets of the
@@ -145,13 +195,14 @@ lanes, sets the throughput.
 3 Clocks and resets
 ===================
 
-``clk_core`` enters at the south-west corner of each instance, where the
-chip's spine ends below the row. The block's own tree adds at most 350 ps
-of insertion delay and 80 ps of skew. The clock arrivals at the corner
-pins of neighbouring instances must be within 20 ps of each other. The
-Liberty
-views carry no driving cell on the clock, so the chip's own clock driver
-is timed by the chip. The clocks are listed below.
+``clk_core`` enters on M5 at the south-west corner of each instance
+(x 0.5 um), where the chip's spine ends below the row. The block's own
+tree runs from that pin and adds at most 350 ps of insertion delay, with
+at most 80 ps of skew over its sinks (the clock pins of flip-flops,
+latches and SRAMs). The clock arrivals at the corner pins of neighbouring
+instances must be within 20 ps of each other. The Liberty views carry no
+driving cell on the clock, so the chip's own clock driver is timed by the
+chip. The clocks are listed below.
 
 .. table:: Clocks
 
@@ -161,6 +212,21 @@ is timed by the chip. The clocks are listed below.
    clk_core  South edge, west corner     943 ps        10 ns
    clk_apb   South edge                  5.0 ns        10 ns
    ========  ==========================  ============  =========================
+
+The chip's tree balances the row against the block's insertion delay from
+the ``clk_core`` pin to its sinks, which is listed below. It was measured
+with extracted parasitics on the final database of run V3 (``make
+check-clock``). The TT corner was not measured. Sign-off's own measure
+gives a mean latency of 303 ps at SS (runs V2 and V3).
+
+.. table:: Clock arrival at the sinks from the clk_core pin (run V3)
+
+   ======  =============  ===========  ========
+   Corner  Earliest sink  Latest sink  Spread
+   ======  =============  ===========  ========
+   SS      270.9 ps       346.3 ps     75.4 ps
+   FF      164.3 ps       222.3 ps     58.0 ps
+   ======  =============  ===========  ========
 
 ``clk_apb`` is asynchronous to ``clk_core``. ``rst_core_n`` and
 ``rst_apb_n`` may be asserted at any time and are released through
@@ -174,23 +240,47 @@ reset, and the other instances go on working.
 4 Power
 =======
 
-The block's supply pins are its M7 straps. The chip's M8 straps must cross
-them, and the block's IR analysis assumes a feed point at each crossing
-with M8 straps every 20 um over the block. The limit of 3% static drop a
-rail is the block's own share, from the M7 pins down. The chip's grid on
-M8 and M9 must be budgeted separately, because the two drops add.
-The analysis takes each of the eight SRAMs at 1.5 mW on top of the clock
-energy in its Liberty, so the SRAM share is a bound from above. The block's
-total power follows from the activity of the workload run and is not yet
-known.
+The block's supply pins are its M7 straps, 0.544 um wide, which run from
+south to north with a VDD and a VSS strap in every 10.8 um of the width.
+The chip's M8 straps must cross them. The block's IR analysis feeds the
+grid only at those crossings, with the M8 straps of each net every 20 um
+over the block (VDD at y = 10, 30, ... 190 um and VSS at y = 20, 40, ...
+180 um), which gives 140 VDD and 126 VSS feed points. The limit of 3%
+static drop a rail is the block's own share, from the M7 pins down. The
+chip's grid on M8 and M9 must be budgeted separately, because the two
+drops add.
+
+The block's power on the sustained workload of the verification plan,
+in functional mode at 943 ps and at the typical corner, and the static
+drop at that power are listed below (run V2, which run V3 repeats within
+0.1%).
+
+.. table:: Power and IR drop (run V2)
+
+   ==========================  ======================
+   Figure                      Value
+   ==========================  ======================
+   Total power                 50.7 mW
+   SRAMs                       21.5 mW
+   Clock                       10.1 mW
+   Static IR drop              0.88% (6.2 mV)
+   ==========================  ======================
+
+Each of the eight SRAMs is taken at 1.5 mW on top of the clock energy in
+its Liberty, so the SRAM share, and with it the total and the drop, is a
+bound from above.
 
 5 Scan
 ======
 
-The block has 16 scan chains, shifted at 100 MHz with both clocks at 10 ns.
-Chain 15 holds the APB-domain flip-flops and chains 0 to 14 the core's.
-Every clock gate is open while ``scan_en`` is high. The scan ports are
-listed below.
+The block has 16 scan chains, which hold 16,425 scan cells (run P2).
+Chain 15 holds the APB-domain flip-flops and is shifted by ``clk_apb``,
+and chains 0 to 14 hold the core's and are shifted by ``clk_core``. In
+shift mode both clocks run at 10 ns (100 MHz), ``scan_en`` and
+``scan_mode`` are high, every clock gate is open and both reset
+synchronizers are bypassed. The shift constraints give every synchronous
+port 3.5 ns of input and output delay, and the resets may change only
+while the clocks are stopped. The scan ports are listed below.
 
 .. table:: Scan ports
 
@@ -207,10 +297,16 @@ listed below.
 The chain lengths follow from scan insertion and are delivered with the
 netlist. The order within a chain is set after the clock tree, so that
 neighbours on a chain share a clock branch wherever possible, and is
-delivered with the netlist as well.
+delivered with the netlist as well. A shift simulation of the final
+netlist passed through all 16 chains at 10 ns (run V3). Each ``scan_out``
+port is driven directly by the last flip-flop of its chain, with no port
+buffer (run V3).
 
 6 Hand-off views
 ================
+
+6.1 Views
+---------
 
 The block is delivered as the views below, all built by ``make`` from the
 repository. Each view stands only once the run named beside it is
@@ -234,6 +330,27 @@ recorded in ``runs/``.
                                 pins
    ===========================  ==========================================  ======================
 
-The outline, the pin positions, the chain lengths and the power figures
-are fixed only when these runs are done. The results are recorded in
-``runs/``, and the sign-off state of the block is stated in the README.
+The Liberty views are written one corner per session, from the functional
+constraints without ``set_driving_cell``, ``set_load`` and port delays, so
+that no driver delay enters the arcs and the chip times its own drivers.
+The views and their checks were built from the final database of run V3.
+The results are recorded in ``runs/``, and the sign-off state of the
+block is stated in the README.
+
+6.2 What the models leave out
+-----------------------------
+
+The models leave out or approximate the points below:
+
+* The SRAM's Liberty model (``fakeregfile_128x64``) is typical only and is
+  used at every corner with a 10% derate. Timing on every path to or from
+  an SRAM pin is therefore an estimate, and so is the SRAM share of the
+  power and drop in section 4.
+* The Liberty views model functional mode only, with ``scan_en`` and
+  ``scan_mode`` low. Shift timing is given by the shift constraints.
+* In the Liberty check on the final database of run V3, the setup and hold
+  arcs matched the block within 0.6 ps, but the clock-to-output arcs were
+  up to 95.2, 58.8 and 39.4 ps off at SS, TT and FF, against a limit of
+  10 ps. The arcs off are on outputs with long wire behind their drivers
+  (``ref_out_valid``) and on outputs that share a net with a ``scan_out``
+  port. The item is open.

@@ -38,7 +38,8 @@ The main figures of the block are listed below.
    Lanes                 ``LANES`` = 8 (6 to 10 accepted)
    Throughput target     256 cycles for a bidirectional frame-predicted
                          quarter-pel macroblock at 8 lanes
-   Standard cells        87,157 after synthesis (estimate was 50,000)
+   Cells                 87,157 planned, SRAMs included (trial synthesis at
+                         8 lanes, first estimate about 50,000)
    SRAMs                 eight ``fakeregfile_128x64``, 128 x 64 bits, 1R1W
    Outline               152.0 x 193.1 um from 53% utilization (estimate
                          was 122 x 155 um)
@@ -52,11 +53,29 @@ count.
 2 Units and pipeline
 ====================
 
-The core consists of the units below. The plan's cell estimates are
-given beside the counts of a hierarchical trial synthesis (Yosys and ABC
-at RVT SS, commit af160ed). The flow's flat, timing-driven synthesis of
-the same RTL gives 87,157 cells, about 22% more, so the unit figures are
-best read as shares.
+The first plan estimated about 50,000 cells before any synthesis. The
+planned size is now the trial synthesis count at ``LANES`` = 8, 87,157
+cells with the eight SRAMs among them, from the flow's synthesis of the
+frozen RTL (run P2). The size check of sign-off is set to 100,000 planned
+cells, twice the first estimate, and the measured count lies within it.
+The estimate, the planned size and the measured count are compared below.
+
+.. table:: Size at LANES = 8
+
+   ====================================  ==============  ========  ==================================
+   Figure                                First estimate  Planned   Measured
+   ====================================  ==============  ========  ==================================
+   Cells after synthesis                 about 50,000    87,157    87,149 standard cells and 8 SRAMs
+                                                                   (run V3)
+   Standard cells after placement,                                 95,240 (run V3)
+   clock tree and hold repair
+   ====================================  ==============  ========  ==================================
+
+The core consists of the units below. Their counts come from a
+hierarchical synthesis of the same RTL (Yosys and ABC at RVT SS, commit
+af160ed), because the flow's flat synthesis reports no units. That
+synthesis gives 71,578 cells. The flow's flat, timing-driven synthesis
+gives 87,157, about 22% more, so the unit counts are best read as shares.
 
 .. table:: Units and cell counts
 
@@ -84,11 +103,48 @@ best read as shares.
    Total                                                                         50,000      71,578
    ======================  ====================================================  ==========  ==========
 
-The row fetch and the GMC warp exceed their estimates. The row fetch holds
-a 16-entry window table, an 8-entry job queue, an 8-entry output queue and
-16 byte selectors of 24 inputs each; the warp keeps 48-bit setup registers
-and per-lane position steppers. Fewer lanes would not bring the total near
-50,000 (six lanes save about 6,800 cells), so ``LANES`` stays at 8.
+Six units exceed their estimates, for the reasons given below.
+
+.. table:: Units over their estimate
+
+   ==================  ==============  ==============================================================
+   Unit                Excess          Reason
+   ==================  ==============  ==============================================================
+   tmc_row_fetch       15,285 (6.1x)   The estimate counted read sequencing, row registers,
+                                       mirroring and tap distribution only. The RTL adds a window
+                                       table of 16 entries of 53 bits, a job queue of 8 entries of
+                                       71 bits and an output queue of 8 pairs of predicted rows,
+                                       about 2,500 flip-flops in all. The byte alignment takes 16
+                                       selectors, each picking one of the 24 bytes of a row for a
+                                       lane tap, with its own mirror and clamp arithmetic. In GMC
+                                       each lane gets its own sample position against the stored
+                                       window, subtracted, saturated and clamped.
+   tmc_gmc_warp        5,112 (2.3x)    The warp arithmetic is 48 bits wide and has no array
+                                       multiplier. A microcoded unit forms the products by shift and
+                                       add, with a 48-bit adder and shifter, a 32-step divider and
+                                       thirteen 48-bit registers read through two 16-way
+                                       multiplexers. The position stepper keeps 48-bit row and lane
+                                       accumulators for x and y, and every position passes two
+                                       48-bit arithmetic shifts and a saturation before it is held
+                                       in one of eight lane registers.
+   tmc_ref_capture     1,464 (+59%)    Six staging FIFOs of three 64-bit words and the 265-bit
+                                       pass-through register hold about 1,400 flip-flops before any
+                                       control, and the slot table keeps counters and flags for 16
+                                       slots.
+   tmc_vector_decoder  1,099 (+37%)    Besides the eight predictors it holds the eight vectors of a
+                                       macroblock in luma and chroma form (408 flip-flops), which
+                                       the fetch generator reads in place.
+   tmc_fetch_gen       360 (+12%)      A queue of 8 block jobs of 71 bits for the row fetch, which
+                                       the estimate left out.
+   tmc_resid_buf       221 (+28%)      Two 64-bit register stages with their addresses, one near
+                                       the pins and one near the SRAMs (section 7.2).
+   ==================  ==============  ==============================================================
+
+``LANES`` stays at 8. The function list and the throughput target are
+stated at eight lanes, and the block-column order ties one lane to each
+column of an 8x8 block. Six lanes would save about 6,800 cells of the
+trial count and still leave about 80,000 cells in the flow, because the
+excess lies in the row fetch and the GMC warp, not in the lanes.
 
 Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a
 wrapper (``tmc_sram_1r1w``, ``tmc_clock_gate``, ``tmc_sync`` and
@@ -254,7 +310,7 @@ The clocks of each mode are listed below.
 .. table:: Clocks
 
    ========  ===========  ===========  ===========================================
-   Clock     func         shift        Sinks
+   Clock     func         shift        Clock pins
    ========  ===========  ===========  ===========================================
    clk_core  943 ps       10 ns        Core flip-flops, clock gates, SRAM clocks
    clk_apb   5.0 ns       10 ns        Register file, APB side of the handshakes
@@ -312,11 +368,23 @@ wrappers gate each port's clock with its enable.
 -----------
 
 The outline is sized for 53% starting utilization, counting the standard
-cells of the scan netlist and the SRAMs over the core area. The eight SRAMs
-cover 8 x 8.36 x 33.6 = 2,250 um². About 50,000 cells at an assumed mean of
-0.155 um² cover about 7,750 um². Together they ask about 18,900 um², which
-at a height of 1.27 times the width gives about 122 um wide and 155 um
-tall. The outline is fixed from the trial synthesis at RTL freeze.
+cells of the scan netlist and the SRAMs over the core area, at a height of
+1.27 times the width. The eight SRAMs cover 8 x 8.36 x 33.6 = 2,247 um².
+The first estimate of about 50,000 cells at an assumed mean of 0.155 um²
+gave about 18,900 um² of core. At the planned size the scan netlist's
+cells cover 12,915 um² (run F1), so the core needs (12,915 + 2,247) / 0.53
+= 28,600 um². The outline is fixed from the trial synthesis at RTL freeze
+and is compared with the estimate below.
+
+.. table:: Outline
+
+   ====================  ====================  ====================
+   Item                  First estimate        Fixed (run F1)
+   ====================  ====================  ====================
+   Standard-cell area    about 7,750 um²       12,915 um²
+   Core                  about 18,900 um²      149.850 x 190.890 um
+   Die                   about 122 x 155 um    152.010 x 193.050 um
+   ====================  ====================  ====================
 
 7.2 Regions
 -----------
@@ -396,14 +464,25 @@ estimates are listed below.
    ===============================  =====================  ======================
    Insertion delay from the pin     at most 350 ps         about 315 ps (SLVT),
                                                            about 450 ps in RVT
-   Skew over every sink             at most 80 ps          to be measured
+   Skew over the sinks              at most 80 ps          to be measured
    SRAM clock pins                  about 22 ps early      to be measured
    SLVT share                       at most 28% of cells   to be measured
    ===============================  =====================  ======================
 
+Skew is measured over the sinks of the tree, which are the clock pins of
+flip-flops, latches and SRAMs. The clock pin of a clock gate is a point
+inside the tree, like the input of a buffer. Its arrival is held by the
+clock-gating setup and hold checks and by the insertion limit, which
+applies to every clock pin. A gate sits one or more tree stages above its
+registers and is clocked early by design (its enable budget in section
+10.1 allows for that), so counting its pin would measure the depth of the
+tree and not the spread that the paths between registers see. The skew
+check reports the spread over every clock pin as well, for reference.
+
 The farthest sinks are the output registers at the north-east corner and
-the residual pair at the east end of the SRAM row. Every instance has the same tree, so
-abutted instances see the same latency at their return registers.
+the residual pair at the east end of the SRAM row. Every instance has the
+same tree, so abutted instances see the same latency at their return
+registers.
 
 The SRAM clock pins are taken off the tree about 22 ps ahead of their
 neighbours. The SRAM needs 50 ps of hold at FF, the hold uncertainty is

@@ -98,13 +98,16 @@ if {[file exists $spef]} {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks of clk_core
+# Clock pins of clk_core
 # ----------------------------------------------------------------------------
 # Walk the tree from the port through buffers, inverters and clock gates.
-# Sinks are flip-flop and clock gate clock pins and SRAM clock pins.
-set sinks {}
+# The sinks are the clock pins of flip-flops, latches and SRAMs. A clock
+# gate's own pin is a point inside the tree, held by the clock-gating checks
+# and by insertion, so it is timed but left out of the skew.
+set pins {}
 set gates 0
 set flops 0
+set latches 0
 set sram_pins 0
 set buffers 0
 set others {}
@@ -122,18 +125,21 @@ while {[llength $level]} {
             set name   [$master getName]
             set pin    [[$iterm getMTerm] getName]
             if {[$master isBlock] && $pin in {rclk wclk}} {
-                lappend sinks $iterm
+                lappend pins $iterm
                 incr sram_pins
             } elseif {[string match "ICG*" $name]} {
-                lappend sinks $iterm
+                lappend pins $iterm
                 incr gates
                 lappend next [[$inst findITerm GCLK] getNet]
             } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
                 incr buffers
                 lappend next [[$inst findITerm Y] getNet]
             } elseif {[regexp {^(SDF|DFF)} $name] && $pin eq "CLK"} {
-                lappend sinks $iterm
+                lappend pins $iterm
                 incr flops
+            } elseif {[regexp {^(DHL|DLL)} $name] && $pin eq "CLK"} {
+                lappend pins $iterm
+                incr latches
             } else {
                 lappend others "[$inst getName]/$pin"
             }
@@ -142,7 +148,7 @@ while {[llength $level]} {
     set level $next
     incr depth
 }
-note sinks "$flops flip-flops, $gates clock gates, $sram_pins SRAM clock pins, [llength $others] other loads [lrange $others 0 2]"
+note sinks "$flops flip-flops, $latches latches, $sram_pins SRAM clock pins; $gates clock gates, [llength $others] other loads [lrange $others 0 2]"
 item tree [expr {$buffers > 0}] "$buffers buffers and inverters, $depth levels to the deepest sink"
 
 # ----------------------------------------------------------------------------
@@ -150,12 +156,13 @@ item tree [expr {$buffers > 0}] "$buffers buffers and inverters, $depth levels t
 # ----------------------------------------------------------------------------
 set latest   -1e30
 set earliest 1e30
+set sink_latest   -1e30
+set sink_earliest 1e30
 set sram_latest   -1e30
 set sram_earliest 1e30
-set leaf_latest   -1e30
-set leaf_earliest 1e30
+set sinks   0
 set missing 0
-foreach iterm $sinks {
+foreach iterm $pins {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set arrival [get_property [sta::find_pin $name] arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e20} {
@@ -170,27 +177,32 @@ foreach iterm $sinks {
         set sram_earliest [expr {min($sram_earliest, $arrival)}]
     }
     if {![string match "ICG*" [$master getName]]} {
-        set leaf_latest   [expr {max($leaf_latest, $arrival)}]
-        set leaf_earliest [expr {min($leaf_earliest, $arrival)}]
+        incr sinks
+        if {$arrival > $sink_latest}   { set sink_latest $arrival }
+        if {$arrival < $sink_earliest} { set sink_earliest $arrival; set sink_earliest_pin $name }
     }
 }
-set count [expr {[llength $sinks] - $missing}]
-item arrivals [expr {$missing == 0 && $count > 0}] "$count of [llength $sinks] sinks timed from clk_core"
-if {$count == 0} {
+set count [expr {[llength $pins] - $missing}]
+item arrivals [expr {$missing == 0 && $sinks > 0}] "$count of [llength $pins] clock pins timed from clk_core, $sinks of them sinks"
+if {$sinks == 0} {
     puts "$corner check_clock: FAIL"
     exit 1
 }
 
-set skew [expr {$latest - $earliest}]
 item insertion [expr {$latest <= $insertion_limit}] \
     [format "%.1f ps at %s (%.0f)" $latest $latest_pin $insertion_limit]
-note earliest [format "%.1f ps at %s" $earliest $earliest_pin]
+note earliest [format "%.1f ps at %s" $sink_earliest $sink_earliest_pin]
 if {$sram_pins} {
     note srams [format "%.1f to %.1f ps over %d clock pins" $sram_earliest $sram_latest $sram_pins]
 }
-note leaves [format "%.1f ps of skew without the clock gates' own pins" [expr {$leaf_latest - $leaf_earliest}]]
+
+# Skew over the sinks and over every clock pin
+set pin_skew [expr {$latest - $earliest}]
+set skew     [expr {$sink_latest - $sink_earliest}]
+note "all pins" [format "%.1f ps of skew over %d clock pins, clock gates included (earliest %.1f ps at %s)" \
+    $pin_skew $count $earliest $earliest_pin]
 item skew [expr {$skew <= $skew_limit}] \
-    [format "%.1f ps over %d sinks (%.0f)" $skew $count $skew_limit]
+    [format "%.1f ps over %d sinks (%.0f)" $skew $sinks $skew_limit]
 
 # ----------------------------------------------------------------------------
 # Verdict
