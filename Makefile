@@ -197,11 +197,20 @@ check-floorplan: $(CHECK_ODB)
 
 # CI checks the legalized placement: keep-outs and the supplies of the
 # buffers that placement adds are only final after detailed placement.
+# The entry checks run beside the flow in a folder of their own, and their
+# log is printed once both have ended.
+CI_CHECK_CORES ?= 6
+CI_ENTRY       := build/signoff/entry
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@mkdir -p $(CI_ENTRY)
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CHECK_CORES) \
+	    --out $(CI_ENTRY) > $(CI_ENTRY).log 2>&1 & entry=$$!; \
+	status=0; \
+	{ $(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan; } || status=1; \
+	wait $$entry || status=1; \
+	echo "== entry checks"; cat $(CI_ENTRY).log; \
+	exit $$status
 
 # The project's own sign-off scripts
 -include scripts/own_checks.mk
