@@ -392,14 +392,16 @@ module tmc_gmc_warp (
         endcase
     end
 
-    reg [11:0] multiplier;
+    // Sixteen bits, so that iteration values 12 to 15, never reached, read a
+    // zero and not a bit outside the vector
+    reg [15:0] multiplier;
 
     always @(*) begin
         case (u_aux[1:0])
-            2'd0:    multiplier = width_diff;
-            2'd1:    multiplier = height_diff;
-            2'd2:    multiplier = {4'd0, mb_x};
-            default: multiplier = {4'd0, mb_y};
+            2'd0:    multiplier = {4'd0, width_diff};
+            2'd1:    multiplier = {4'd0, height_diff};
+            2'd2:    multiplier = {8'd0, mb_x};
+            default: multiplier = {8'd0, mb_y};
         endcase
     end
 

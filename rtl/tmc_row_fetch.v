@@ -615,9 +615,13 @@ module tmc_row_fetch #(
 
     // Bank sequencers: three words a row, one word a cycle
     reg [1:0] bank_words [0:5];
-    reg [5:0] bank_free;
+
+    // Eight bits, so that the unused s3_bank codes 6 and 7 read a busy bank
+    // and not a bit outside the vector
+    reg [7:0] bank_free;
 
     always @(*) begin
+        bank_free = 8'd0;
         for (i = 0; i < 6; i = i + 1) begin
             bank_free[i] = (bank_words[i] == 2'd0);
         end
