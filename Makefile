@@ -69,7 +69,7 @@ synth: $(RESULTS)/1_synth.odb
 # ----------------------------------------------------------------------------
 # Floorplan, SRAMs, taps and power grid
 # ----------------------------------------------------------------------------
-$(eval $(call stamp,2_1_floorplan,$(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/floorplan.mk))
+$(eval $(call stamp,2_1_floorplan,$(RESULTS)/1_synth.odb constraints/tawny_mc_func.sdc flow/floorplan.tcl flow/pins.tcl flow/floorplan.mk))
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sum
 	$(ORFS) do-2_1_floorplan
 

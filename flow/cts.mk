@@ -30,3 +30,6 @@ export TMC_SRAM_CLOCK_LEAD = 22
 # ----------------------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 12
 export SETUP_SLACK_MARGIN = 0
+
+# Clock pins at SS, for 60 ps at TT with room for routed wire (ps)
+export TMC_CLOCK_SLEW_SS = 75

@@ -56,6 +56,24 @@ foreach inst [$block getInsts] {
 }
 set clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"]
 
+# Worst slew over the loads of a net
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# An SRAM clock pin takes 206 ps of slew at SS behind ICGx1 and meets the
+# tree's limit behind ICGx3, so the gates take that size before they are
+# hung and the choice below sees their final load.
+foreach entry $sram_gates {
+    [$block findInst [lindex $entry 0]] swapMaster [$db findMaster ICGx3_ASAP7_75t_SL]
+}
+
 foreach entry $sram_gates {
     lassign $entry gate_name root_name sram_pin
     set gate  [$block findInst $gate_name]
@@ -90,10 +108,15 @@ foreach entry $sram_gates {
         if {$distance > 80} continue
         $clock connect $net
         set arrival [get_property [get_pins $sram_pin] arrival_max_rise]
+        set slew [worst_load_slew $net]
         $clock disconnect
         if {$arrival eq "" || $arrival eq "INF"} continue
-        # A short wire wins a near tie
+
+        # A short wire wins a near tie. A net that the gate would take past
+        # the tree's slew limit at any of its loads is taken only where no
+        # other is near.
         set error [expr {abs($arrival - $target) + 0.1 * $distance}]
+        if {$slew > $::env(TMC_CLOCK_SLEW_SS)} { set error [expr {$error + 1000.0}] }
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -120,6 +143,62 @@ source $::env(TMC_FUNC_SDC)
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Sign-off holds every clock pin to 60 ps at TT, a corner that the flow
+# does not load. The tree's cells switch 1.4 to 1.5 times slower at SS than
+# at TT, so each driver whose clock pins see more than TMC_CLOCK_SLEW_SS at
+# SS is sized up until none does.
+proc larger_master {master} {
+    set ladders {BUF {x2 x3 x4 x5 x8 x10 x12f x16f x24} ICG {x1 x2 x3 x4 x5}}
+    if {![regexp {^(BUF|ICG)(x\d+f?)_ASAP7_75t_(\w+)$} [$master getName] -> kind size vt]} {
+        return NULL
+    }
+    set ladder [dict get $ladders $kind]
+    set next [lindex $ladder [expr {[lsearch -exact $ladder $size] + 1}]]
+    if {$next eq "" || [lsearch -exact $ladder $size] < 0} { return NULL }
+    return [$::db findMaster ${kind}${next}_ASAP7_75t_$vt]
+}
+
+set ::db $db
+set tree_pins [concat \
+    [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] \
+    [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "name==CLK"]]
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $tree_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew <= $::env(TMC_CLOCK_SLEW_SS)} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+        }
+    }
+    puts [format "Clock slew round %d: worst %.1f ps at SS at %s, %d drivers over %s ps" \
+        $round $worst $worst_pin [dict size $drivers] $::env(TMC_CLOCK_SLEW_SS)]
+    if {[dict size $drivers] == 0} break
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [larger_master [$inst getMaster]]
+        if {$master eq "NULL"} {
+            puts "Clock slew: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
+            continue
+        }
+        $inst swapMaster $master
+        incr upsized
+    }
+    estimate_parasitics -placement
+}
+puts "Clock slew: $upsized tree drivers sized up"
+
 # Shift paths ordered by clock arrival before hold repair
 source $::env(TMC_ROOT)/flow/scan_reorder.tcl
 estimate_parasitics -placement
@@ -130,7 +209,15 @@ report_tree $::env(REPORTS_DIR)/4_cts_clock.rpt
 # ----------------------------------------------------------------------------
 # Repair at SS and FF
 # ----------------------------------------------------------------------------
-repair_timing_helper
+# Slew and capacitance with the margins of placement, then setup. Hold
+# repair may also take the HB delay cells, which carry a hold path's delay
+# in fewer cells than BUFx2 (run C2: 3,373 cells in place of 5,632).
+repair_design_helper
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -11,3 +11,10 @@ export POST_DETAIL_PLACE_TCL  = $(TMC_ROOT)/flow/place_post.tcl
 # Keeps FOOTPRINT_TCL set in the place stage, so the pins stay where
 # flow/pins.tcl put them
 export KEEP_VARS = 1
+
+# Repair leaves this share of each slew and capacitance limit in hand, so
+# that long nets stay inside the limits once they are routed and extracted
+# (run V2: 28 pins over 320 ps on the return-bus copies after extraction,
+# all met by repair with estimated wire)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

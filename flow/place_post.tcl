@@ -6,8 +6,9 @@
 global_connect
 
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
+file delete $report
 
-report_design_area > $report
+report_design_area >> $report
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report

@@ -40,6 +40,53 @@ proc clock_root {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Pass-through register at mid-width
+# ----------------------------------------------------------------------------
+# Bit k of the return bus enters at one y on the west edge and leaves at
+# the same y on the east edge. Its register goes halfway across at that y,
+# and the input buffer next to its pin, so that the wire from the pin
+# gives the ref_in hold budget of -20 ps part of the 42 ps it asks at FF,
+# in place of hold buffers crowded at the west pins.
+set core [$block getCoreArea]
+set columns 6
+set pitch [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set placed 0
+proc return_bits {} {
+    set bits {ref_in_valid pass_valid}
+    for {set k 0} {$k < 8} {incr k} { lappend bits "ref_in_tag\[$k\]" "pass_tag\\\[$k\\\]" }
+    for {set k 0} {$k < 256} {incr k} { lappend bits "ref_in_data\[$k\]" "pass_data\\\[$k\\\]" }
+    return $bits
+}
+set column 0
+foreach {port register} [return_bits] {
+    set bterm [$block findBTerm $port]
+    set flop [$block findInst "u_ref_capture.${register}\$_DFF_P_"]
+    if {$bterm eq "NULL" || $flop eq "NULL"} {
+        error "scan_stitch.tcl: no pin $port or register u_ref_capture.$register"
+    }
+    set box [$bterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Input buffer at the pin
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [$core xMin] [expr {$pin_y - $height / 2}]
+        $inst setPlacementStatus PLACED
+    }
+
+    set master [$flop getMaster]
+    set x [expr {$mid_x + ($column - $columns / 2) * $pitch}]
+    $flop setLocation $x [expr {max([$core yMin], $pin_y - [$master getHeight] / 2)}]
+    $flop setPlacementStatus PLACED
+    set column [expr {($column + 1) % $columns}]
+    incr placed
+}
+puts "Scan stitch: $placed pass-through registers placed at mid-width"
+
+# ----------------------------------------------------------------------------
 # Scan cells
 # ----------------------------------------------------------------------------
 # Each cell is {name x y scan-input-iterm output-iterm first-stage}.
@@ -152,6 +199,22 @@ proc prune {net} {
     }
 }
 
+# Buffer between an output port and its logic, or "" where the port's net
+# has other loads or no buffer drives it
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$driver eq "" || $loads > 0 || [llength [$net getBTerms]] != 1 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return $driver
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set order  [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < 16} {incr i} {
@@ -171,12 +234,17 @@ for {set i 0} {$i < 16} {incr i} {
         puts $order "$i $name"
     }
 
-    # The RTL ties the scan output low: free it from its tie cell and from
-    # the port buffer that placement put behind it
+    # The RTL ties the scan output low, so placement left it without a
+    # buffer. It gets one of its own, which takes the chain's end, so no
+    # functional output shares a net with a scan output.
     set old_net [$scan_out getNet]
     $scan_out disconnect
     prune $old_net
-    $scan_out connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$i"]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$i"]
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
 
     puts $report [format "chain %2d  %-8s %5d cells  first %s  last %s" $i \
         [lindex [dict get $flops [lindex $chain 0]] 5] [llength $chain] \
@@ -185,3 +253,32 @@ for {set i 0} {$i < 16} {incr i} {
 close $order
 close $report
 puts "Scan stitch: [llength [dict get $domains clk_core]] core and [llength [dict get $domains clk_apb]] APB cells on 16 chains"
+
+# ----------------------------------------------------------------------------
+# Output buffers at their pins
+# ----------------------------------------------------------------------------
+# Timing-driven placement pulls port buffers in towards their logic, which
+# leaves a long wire between the last driver and the pin (up to 96 um on
+# ref_out_valid). That wire is then timed into the block's clock-to-output
+# arcs at the load of the moment, so each buffer goes back to its pin.
+set core [$block getCoreArea]
+set moved 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} {
+        lappend unbuffered [$bterm getName]
+        continue
+    }
+    set master [$buffer getMaster]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "Scan stitch: $moved output buffers placed at their pins, [llength $unbuffered] outputs without one: $unbuffered"
