@@ -28,12 +28,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# The chip's tree drives each clock pin from a buffer at the pin, and the
-# insertion delay counts from the pin, so a clock port has a transition
-# and no driving cell, whose delay would join every clock arrival.
-set_input_transition 30 [get_ports {clk_core clk_apb}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

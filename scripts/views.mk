@@ -37,7 +37,7 @@ views:
 # tables start from. Port delays play no part in a model.
 $(VIEWS)/tawny_mc_views.sdc: constraints/tawny_mc_func.sdc scripts/views.mk
 	@mkdir -p $(@D)
-	@grep -q '^set_driving_cell .*\[all_inputs' $< || \
+	@grep -q '^set_driving_cell .*\[all_inputs\]' $< || \
 	    { echo "views: no set_driving_cell on all inputs in $<"; exit 1; }
 	sed -e 's/^# tawny_mc_func\.sdc .*/# tawny_mc_views.sdc  Functional constraints for the Liberty models/' \
 	    -e '/^set_driving_cell /d' \
