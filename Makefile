@@ -177,9 +177,15 @@ final: $(RESULTS)/6_final.gds
 # moves the main figures.
 SUBMAKE = $(MAKE)
 SIGNOFF_FLAGS ?=
+# The own checks read the flow's database and its extraction, not the
+# command's reports, so they run beside it; their log follows its verdict.
+OWN_LOG := $(BUILD)/own_checks.log
+
 signoff: final
+	$(SUBMAKE) --no-print-directory own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(SUBMAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	echo "== own checks"; cat $(OWN_LOG); \
 	exit $$status
 
 # ----------------------------------------------------------------------------

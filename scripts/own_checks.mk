@@ -8,12 +8,18 @@ OPENROAD   := openroad -exit -no_splash -threads 3
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed. The RTL
+# miter, the longest, runs beside the others and its log follows theirs.
+MITER_LOG := build/rtl_miter.log
+
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	@mkdir -p build; failed=""; \
+	$(MAKE) --no-print-directory rtl-miter > $(MITER_LOG) 2>&1 & miter=$$!; \
+	for check in $(filter-out rtl-miter,$(OWN_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$miter || failed="$$failed rtl-miter"; \
+	echo "== rtl-miter"; cat $(MITER_LOG); \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
