@@ -136,25 +136,26 @@ $(eval $(call stamp,5_route,$(RESULTS)/5_1_grt.odb $(BACKEND_FILES) flow/route.m
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sum
 	$(ORFS_BACK) $(TMC_DROUTE_VARS) do-5_2_route do-5_3_fillcell
 
-$(eval $(call stamp,5_route_copy,$(RESULTS)/5_3_fillcell.odb))
-$(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
-	$(ORFS_BACK) do-5_route do-5_route.sdc
-
-route: $(RESULTS)/5_route.odb
-
-# ECO trial on the routed database: Vt swaps for the slew limit
-# (flow/eco.tcl). Its first version wrote the database after extraction,
-# which drops the router's patches (run V3), so the final stage does not
-# take it until a whole run has judged the corrected stage.
+# ECO on the routed database: Vt swaps for the slew limit and for hold
+# at FF (flow/eco.tcl), chosen on extracted parasitics in one session and
+# applied to a fresh copy of the routed database in another, since
+# extraction drops the router's patches (run V3).
 $(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl))
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	rm -f $@
-	$(ORFS_BACK) do-5_route.sdc
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	TMC_ECO_STEP=choose $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_choose
 	TMC_ECO_STEP=apply $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	test -f $@
 
 eco: $(RESULTS)/5_4_eco.odb
+
+$(eval $(call stamp,5_route_copy,$(RESULTS)/5_4_eco.odb))
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
+	cp $(RESULTS)/5_4_eco.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+route: $(RESULTS)/5_route.odb
 
 # ----------------------------------------------------------------------------
 # Fill, final report and GDS

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Slew repair on the routed database by Vt swaps
+# eco.tcl  Slew and hold repair on the routed database by Vt swaps
 # ============================================================================
 # Repair at global route works on estimated wire, and after extraction a
 # few long nets of the return bus miss the 320 ps transition limit at SS.
@@ -129,6 +129,70 @@ set out [open $report a]
 puts $out "swapped [llength $swapped] drivers, [llength $left] pins over the limit left: $left"
 close $out
 puts "ECO: [llength $swapped] drivers swapped to SLVT, [llength $left] slew violations left"
+
+# ----------------------------------------------------------------------------
+# Hold at FF by slower twins
+# ----------------------------------------------------------------------------
+# Hold repair meets its margin on estimated wire, and extraction can leave
+# an endpoint just under it, where two leaves of the tree lie far apart in
+# arrival. A cell of the data path, from the endpoint back to the launching
+# flip-flop, goes to its slower twin (SLVT to LVT, LVT to RVT), which shares
+# its layout. A swap that takes setup at SS below its value before this
+# step, or below zero, is undone.
+set hold_margin 3.0
+set setup_floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
+set out [open $report a]
+puts $out "hold: endpoints under $hold_margin ps at FF, setup floor [format %.1f [expr {$setup_floor * 1e12}]] ps"
+
+proc hold_slack {name} {
+    set ends [find_timing_paths -path_delay min -endpoint_path_count 1 \
+        -to [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {[llength $ends] == 0} { return 1.0 }
+    return [[lindex $ends 0] slack]
+}
+
+# Endpoints and the cells of their data paths, nearest the endpoint first.
+# A swap rebuilds the timing graph, so paths are read before any swap.
+set targets {}
+foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        lappend cells [sta::sta_to_db_inst $cell]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock==1"]]} break
+    }
+    lappend targets [list [get_full_name [$end pin]] $cells]
+}
+
+set held 0
+foreach target $targets {
+    lassign $target name cells
+    set before [hold_slack $name]
+    set slack $before
+    foreach inst $cells {
+        if {$slack * 1e12 >= $hold_margin} break
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        set trial [hold_slack $name]
+        if {$trial <= $slack || [sta::worst_slack_cmd max] < $setup_floor} {
+            $inst swapMaster [$db findMaster $master]
+            continue
+        }
+        set slack $trial
+        lappend swapped [list [$inst getName] [$twin getName]]
+        incr held
+        puts $out "  $name: [$inst getName] $master to [$twin getName]"
+    }
+    puts $out [format "  %s: %.1f to %.1f ps" $name [expr {$before * 1e12}] [expr {$slack * 1e12}]]
+}
+set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+puts $out "hold: $held cells swapped, [llength $ends] endpoints under 0 ps left"
+close $out
+puts "ECO: $held cells swapped to slower twins for hold, [llength $ends] hold misses left"
 report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, after the swaps" append
 
 set stream [open $swaps w]
