@@ -91,16 +91,16 @@ row keeps its return path while any one instance is held in reset.
 The bus between neighbours is budgeted at 330 ps on each side, with at
 most 20 ps between the ``clk_core`` pins of neighbouring instances. The
 two-instance check of the hand-off (section 6) covers this joint at SS and
-FF. On the views of the final database of run V3 it leaves the slacks
-below.
+FF. On the views of the final database of run V4 it leaves the slacks
+below, the worse of the east instance's clock 20 ps late and 20 ps early.
 
 .. table:: Two-instance check, 20 ps between the clock pins
 
    ======  ==========  ==========
    Corner  Setup       Hold
    ======  ==========  ==========
-   SS      +225.3 ps   +299.0 ps
-   FF      +548.9 ps   +138.9 ps
+   SS      +159.6 ps   +318.7 ps
+   FF      +497.4 ps   +150.5 ps
    ======  ==========  ==========
 
 The fabric's own drive into instance 0 must meet the ``ref_in_*`` input
@@ -215,17 +215,20 @@ chip. The clocks are listed below.
 
 The chip's tree balances the row against the block's insertion delay from
 the ``clk_core`` pin to its sinks, which is listed below. It was measured
-with extracted parasitics on the final database of run V3 (``make
-check-clock``). The TT corner was not measured. Sign-off's own measure
-gives a mean latency of 303 ps at SS (runs V2 and V3).
+with extracted parasitics on the final database of run V4 (``make
+check-clock``), with the BUFx4 driver of the constraints on the pin. The
+TT corner was not measured by that check. Sign-off's own measure gives a
+mean latency of 302.4 ps at SS, 233.5 ps at TT and 198.4 ps at FF (run
+V4). The latest sinks at SS are SRAM clock pins, and the SS figures miss
+the block's targets of 350 ps and 80 ps (see the README).
 
-.. table:: Clock arrival at the sinks from the clk_core pin (run V3)
+.. table:: Clock arrival at the sinks from the clk_core pin (run V4)
 
    ======  =============  ===========  ========
    Corner  Earliest sink  Latest sink  Spread
    ======  =============  ===========  ========
-   SS      270.9 ps       346.3 ps     75.4 ps
-   FF      164.3 ps       222.3 ps     58.0 ps
+   SS      251.5 ps       368.7 ps     117.2 ps
+   FF      161.0 ps       237.7 ps     76.7 ps
    ======  =============  ===========  ========
 
 ``clk_apb`` is asynchronous to ``clk_core``. ``rst_core_n`` and
@@ -252,18 +255,17 @@ drops add.
 
 The block's power on the sustained workload of the verification plan,
 in functional mode at 943 ps and at the typical corner, and the static
-drop at that power are listed below (run V2, which run V3 repeats within
-0.1%).
+drop at that power are listed below (run V4).
 
-.. table:: Power and IR drop (run V2)
+.. table:: Power and IR drop (run V4)
 
    ==========================  ======================
    Figure                      Value
    ==========================  ======================
-   Total power                 50.7 mW
+   Total power                 50.9 mW
    SRAMs                       21.5 mW
    Clock                       10.1 mW
-   Static IR drop              0.88% (6.2 mV)
+   Static IR drop              1.01% (7.05 mV)
    ==========================  ======================
 
 Each of the eight SRAMs is taken at 1.5 mW on top of the clock energy in
@@ -298,9 +300,9 @@ The chain lengths follow from scan insertion and are delivered with the
 netlist. The order within a chain is set after the clock tree, so that
 neighbours on a chain share a clock branch wherever possible, and is
 delivered with the netlist as well. A shift simulation of the final
-netlist passed through all 16 chains at 10 ns (run V3). Each ``scan_out``
-port is driven directly by the last flip-flop of its chain, with no port
-buffer (run V3).
+netlist passed through all 16 chains at 10 ns (run V4). Each ``scan_out``
+port has a buffer of its own next to its pin, and no functional output
+shares a net with it.
 
 6 Hand-off views
 ================
@@ -333,7 +335,7 @@ recorded in ``runs/``.
 The Liberty views are written one corner per session, from the functional
 constraints without ``set_driving_cell``, ``set_load`` and port delays, so
 that no driver delay enters the arcs and the chip times its own drivers.
-The views and their checks were built from the final database of run V3.
+The views and their checks were built from the final database of run V4.
 The results are recorded in ``runs/``, and the sign-off state of the
 block is stated in the README.
 
@@ -348,9 +350,6 @@ The models leave out or approximate the points below:
   power and drop in section 4.
 * The Liberty views model functional mode only, with ``scan_en`` and
   ``scan_mode`` low. Shift timing is given by the shift constraints.
-* In the Liberty check on the final database of run V3, the setup and hold
-  arcs matched the block within 0.6 ps, but the clock-to-output arcs were
-  up to 95.2, 58.8 and 39.4 ps off at SS, TT and FF, against a limit of
-  10 ps. The arcs off are on outputs with long wire behind their drivers
-  (``ref_out_valid``) and on outputs that share a net with a ``scan_out``
-  port. The item is open.
+* In the Liberty check on the final database of run V4, every setup, hold
+  and clock-to-output arc matched the block within 2.9 ps at SS, TT and
+  FF, against a limit of 10 ps.

@@ -29,6 +29,12 @@ clock tree use ideal clocks.
    R2   fbab0df   detail route  +10.3 **   0           +2.8 FF **  0         0          16,360 design  R2_routing.rst
    V2   01b9441   sign-off      +10.3      0           +2.8 FF     0         0          13,982 cells   V2_signoff_routed.rst
    V3   782f474   sign-off      +10.3      0           +2.8 FF     0         18,264 #   13,982 cells   V3_signoff_eco.rst
+   E1   04ed92d   rtl check     n/a        n/a         n/a         n/a       n/a        n/a            E1_rtl_check.rst
+   P3   d4ed05a   placement     -51.9 ##   -1,056      not run     not run   not run    n/a            P3_ports_return_register.rst
+   C3   c98ecdb   clock tree    +0.1       0           +11.8 FF    n/a       n/a        n/a            C3_clock_slew_hold_cells.rst
+   R3   58ccee2   global route  -16.2      -99.8       +12.0 FF    0         n/a        n/a            R3_routing_eco.rst
+   R3   58ccee2   detail route  +1.4 **    0           +3.3 FF **  0         0          n/a            R3_routing_eco.rst
+   V4   58ccee2   sign-off      +1.4       0           +3.3 FF     0         0          13,996 cells   V4_signoff_release_candidate.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
@@ -40,7 +46,10 @@ its first pass; the run did not end. Figures marked ** are the flow's
 own extracted timing after detailed routing. From run V2 on, area is the
 standard-cell area that sign-off reports, SRAMs aside. The DRC count
 marked # comes from a database whose ECO dropped the router's patches
-(run V3); the same routing without the ECO had none (run V2).
+(run V3); the same routing without the ECO had none (run V2). The placed
+figure marked ## is set by paths from the ``scan_en`` port to the moved
+return register, which the flow drops from the tree on (run P3); run R3
+gives the flow's extracted timing after its ECO stage.
 
 Run S1 was a trial synthesis with Yosys and ABC at RVT SS before the units
 were complete, to count cells. It gave 69,763 cells and 17,162 flip-flops

@@ -11,82 +11,99 @@ reconstructed 8-bit pixels.
 
 ![Routed layout, cell density](runs/img/route.png)
 
-The picture shows cell density in the routed layout, fill and decap
-cells left out (run R2 below): the SRAM row in brown, the return pins on
-the west and east edges, the fabric pins along the north edge, and the
-dense block of hold buffers on the return inputs at the south-west corner.
+The picture shows cell density in the routed layout of run R3, fill and
+decap cells left out: the SRAM row in brown, the return pins on the west
+and east edges, the fabric pins along the north edge, and the return
+pass-through register with the staging FIFOs as the dense band at the
+bottom centre.
 
 ## Status
 
-The design has not been signed off. A clean checkout builds it to a
-routed GDS with no router violation (run R2), and the whole `make
-signoff` of run V3 judged it in both modes (`func`, `shift`) at SS, TT
-and FF and ran every own check on the final database. Setup and hold are
-met at every corner after extraction, and power, static IR drop, the
-gate-level runs, crossings and equivalence pass. Run V3 took its database
-from a slew ECO that, as found in that run, dropped the router's patches,
-so routing, DRC and LVS failed there. The same routing without the ECO
-passed all three in run V2, and the flow at this commit builds that
-routing again: the ECO is out of the route chain until a whole run judges
-its corrected form. The hand-off views and their Liberty and abutment
-checks joined the own checks after run V3 and were run on its final
-database separately. The misses are listed below and in `signoff/pending`,
-each with its figure. The figures in this README come from the runs and
-commits named in the table. The RTL is frozen at commit ec20476 (run F1).
+The design has not been signed off. The release run V4, one `make
+signoff` from a clean checkout of commit 58ccee2 laid out as CI lays it
+out, ended in `SIGNOFF OPEN`: 27 checks passed, and the one open item is
+`electrical`, with 24 pins at SS, 22 at TT and 40 at FF over the 320 ps
+transition limit (worst 350.7 ps at FF) on the loads of two high-fanout
+repair buffers. Every own check passed but the clock insertion and skew
+at SS. Each miss is listed below and in `signoff/pending` with its figure.
+The figures in this README come from run V4 unless the table names
+another run. The RTL changed once after the freeze of run F1, at commit
+04ed92d, for the reason given in run E1.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | all pass | 12 of 12 pass | V3, 782f474 | closed |
-| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V3, 782f474 | closed |
-| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V3, 782f474 | closed |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | V3, 782f474 | closed |
-| Standard cells | about 50,000 | 87,149 after synthesis, 95,240 placed | V3, 782f474 | open, see below |
-| Setup at SS, extracted, both modes | 0 ps | +10.3 ps (func), +176.3 ps (shift) | V3, 782f474 | closed |
-| Hold at SS, TT, FF, extracted, both modes | 0 ps | +22.4, +10.6, +2.8 ps | V3, 782f474 | closed |
-| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V3, 782f474 | closed |
-| Final netlist equal to the synthesized one | proved | proved | V3, 782f474 | closed |
-| Final netlist against the RTL (`rtl`) | equal | open as a tool row; `make rtl-miter` passes 12 of 12 runs | V3, 782f474 | open |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes (V2); fail after the ECO (V3) | V2, 01b9441; V3, 782f474 | closed without the ECO |
-| Data transition | 320 ps | 28 pins over at SS (374.8 ps), 20 at FF (324.2 ps); 8 at FF (321.2 ps) with the ECO | V2, 01b9441; V3, 782f474 | open |
-| Scan output ports buffered | a buffer at each port | 16 `scan_out` ports unbuffered | V3, 782f474 | open |
-| Clock transition | 60 ps | 66.4 ps at one clock pin at TT | V3, 782f474 | open |
-| Clock insertion at SS, FF | 350 ps | 346.3 ps, 222.3 ps | `make check-clock`, V3 | closed |
-| Clock skew at SS, FF, all sinks | 80 ps | 193.2 ps, 120.4 ps (75.4, 58.0 ps over flip-flops and SRAMs; 67 ps by sign-off's measure) | `make check-clock`, V3 | open |
-| Power on the sustained workload | reported | 50.7 mW | V3, 782f474 | closed |
-| Static IR drop per rail | 3% | 0.88% | V3, 782f474 | closed |
-| Utilization at the floorplan | 53% | 53.09% | `make check-utilization`, V3 | closed |
-| Scan shift through 16 chains | all bits | passes | `make scan-shift-sim`, V3 | closed |
-| No control output unknown after reset | none | passes | `make xstate-sim`, V3 | closed |
-| SLVT share | 28% | 11.0% of cells | `make check-slvt`, V3 | closed |
-| Port budgets | as locked | met in both modes | V3, 782f474 | closed |
-| Liberty models SS, TT, FF against extracted timing | 10 ps | setup and hold arcs within 0.6 ps; clock-to-output arcs up to 95.2, 58.8, 39.4 ps off | `make check-liberty` on V3 | open |
-| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +225.3, +548.9 ps; hold +299.0, +138.9 ps | `make check-abutment` on V3 | closed |
+| Bench on RTL, 16 items | all pass | 16 of 16 | V4 | closed |
+| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V4 | closed |
+| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V4 | closed |
+| Coverage, lines and branches | 90% | 98.6%, 97.4% | V4 | closed |
+| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,455 placed | V4 | closed, see below |
+| Setup at SS, extracted, func and shift | 0 ps | +1.4 ps, +151.1 ps | V4 | closed |
+| Hold at SS, TT, FF, extracted, both modes | 0 ps | +18.3, +11.8, +3.3 ps | V4 | closed |
+| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V4 | closed |
+| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V4 | closed |
+| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V4 | closed |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V4 | closed |
+| Data transition | 320 ps | 24 pins over at SS (324.7 ps), 22 at TT (331.5 ps), 40 at FF (350.7 ps) | V4 | open |
+| A buffer at each output port that switches | all | all, `scan_out` included | V4 | closed |
+| Clock transition at TT | 60 ps | 49.1 ps | V4 | closed |
+| Port registers within the clock window | as locked | met | V4 | closed |
+| Clock insertion at SS, FF | 350 ps | 368.7 ps, 237.7 ps | `make check-clock`, V4 | open at SS |
+| Clock skew over the sinks at SS, FF | 80 ps | 117.2 ps, 76.7 ps | `make check-clock`, V4 | open at SS |
+| Power on the sustained workload | reported | 50.9 mW (clock 10.1, SRAMs 21.5) | V4 | closed |
+| Static IR drop per rail | 3% | 1.01% (7.05 mV) | V4 | closed |
+| Utilization at the floorplan | 53% | passes | `make check-utilization`, V4 | closed |
+| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V4 | closed |
+| No control output unknown after reset | none | passes | `make xstate-sim`, V4 | closed |
+| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V4 | closed |
+| SLVT share | 28% | passes | `make check-slvt`, V4 | closed |
+| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 2.9 ps | `make check-liberty`, V4 | closed |
+| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +159.6 ps, hold +150.5 ps at worst | `make check-abutment`, V4 | closed |
+| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V4 | closed |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
-The `rtl` check of the sign-off command leaves registers that synthesis
-merged or recoded unpaired and then reports them as different: 33
-`req_data` flip-flops that Yosys merged into `u_fetch_gen.win_open_data`,
-the eight lanes' identical valid pipelines, which it kept once, and five
-state machines that it recoded one-hot. The `equiv` check proves the
-final netlist equal to the synthesized one. The item stays open with a
-reason starting with `tool:`, and the project's own `make rtl-miter`
-stands in for it: the RTL and the netlist run side by side under the
-testbench, and every output but `scan_out` is compared at each cycle.
+The data transitions over the limit are the loads of two buffers that
+repair added at placement: `place10727` (BUFx5, 66 loads) and
+`place11078` (BUFx24, 108 scan-enable loads in the row fetch). Repair at
+placement and global route met their slew on estimated wire, with 20% of
+the limit in hand; routed, their nets are long enough on M2 and M3 that
+the far loads see up to 351 ps at FF. The ECO stage's SLVT swaps cannot
+carry that many loads. The nets need splitting, by a routing ECO or by a
+fanout bound in the flow's repair.
 
-The cell count is 1.7 times the plan's estimate. Most of the excess is the
-row fetch (window table, job and output queues, byte selectors) and the
-GMC warp datapath, not the lanes, so lowering `LANES` would not bring the
-count near 50,000, and the block-column order of this design ties one lane
-to each column of an 8x8 block, so `LANES` is 8. The locked size limit is
-100,000 cells, twice the specification's estimate. The measured count
-passes that limit but would fail one drawn from the specification, so the
-item stands in `signoff/pending`.
+Clock insertion and skew miss at SS because of the SRAM clock pins,
+which the plan clocks about 22 ps ahead of their neighbours and which
+arrive last instead (295 to 369 ps). Their gates, sized up for the clock
+slew limit, were hung on tree nets up to 80 um away, whose wire the tree
+stage's estimate undercounts. The BUFx4 driver that the specification
+sets on every input, the clock pins included, adds 44 ps at SS; sign-off
+rejected a clock port without it (run C3).
+
+The cell count is 1.7 times the first estimate, which was made before
+any synthesis. The planned size is now the trial synthesis count at
+`LANES` = 8 (*Tawny-MC block specification*, section 2), where the reason
+for each unit over its estimate is given: the excess lies in the row
+fetch and the GMC warp, not in the lanes, and the block-column order
+ties one lane to each column of an 8x8 block, so `LANES` stays at 8. The
+size check of sign-off, set to twice the first estimate, passes.
 
 The final outline, fixed at RTL freeze from 53% starting utilization, is
-152.010 um wide and 193.050 um tall, 29,345.5 um2, height over width 1.270
-(run F1).
+152.010 um wide and 193.050 um tall, 29,345.5 um2, height over width
+1.270 (run F1).
+
+## Release 1.0
+
+Release 1.0 is the layout of run V4 at commit 58ccee2, judged by the
+release run above. It is not signed off. It contains the RTL with its
+specification, reference model and testbench, the flow from RTL to GDS
+with the ECO stage, the sign-off configuration with the locked limits,
+the project's own checks, the hand-off views that `make views` builds
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
+integration notes (`doc/integration.rst`). It leaves open the data
+transitions on two nets and the clock insertion and skew at SS, as
+above. `signoff run --release` was not run, since the verdict was not
+`SIGNOFF PASS`.
 
 ## Layout of the repository
 
@@ -122,8 +139,10 @@ It runs `signoff run signoff/tawny_mc.toml --only lock,design,bench,mutants,cove
 the flow through global and detailed placement, `signoff run --early` on
 the placed database, and the floorplan and scan check. The checks read the
 legalized placement, because keep-outs and the supplies of the buffers
-that placement adds are final only after detailed placement. A clean clone of commit a498103 passed it in 28
-minutes on 4 threads. Other targets:
+that placement adds are final only after detailed placement. The entry
+checks run beside the flow. A clean clone of commit 88ca3d5 with an empty
+HOME passed it in 20 minutes on 4 flow threads and 2 for the entry
+checks, beside a detailed routing run on 12 threads. Other targets:
 
 | Target | Result |
 |---|---|
@@ -136,7 +155,7 @@ minutes on 4 threads. Other targets:
 | `make signoff` | GDS from a clean checkout, then `signoff run` and the project's own checks |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make eco` | ECO trial on the routed database (Vt swaps for the slew limit), not taken by the final stage |
+| `make eco` | ECO stage on the routed database: Vt swaps for the slew limit and for hold at FF |
 | `make picture` | Density picture of the placed database |
 | `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
 
