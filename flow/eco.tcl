@@ -130,6 +130,17 @@ puts $out "swapped [llength $swapped] drivers, [llength $left] pins over the lim
 close $out
 puts "ECO: [llength $swapped] drivers swapped to SLVT, [llength $left] slew violations left"
 
+# Drivers whose nets stay over the limit are split by the routing ECO
+# (flow/eco_route.tcl)
+set split [dict create]
+foreach pin $left {
+    set inst [slew_driver $pin]
+    if {$inst ne ""} { dict set split [$inst getName] 1 }
+}
+set stream [open $::env(OBJECTS_DIR)/5_4_eco_split.txt w]
+foreach name [dict keys $split] { puts $stream $name }
+close $stream
+
 # ----------------------------------------------------------------------------
 # Hold at FF by slower twins
 # ----------------------------------------------------------------------------

@@ -83,3 +83,25 @@ bound in the flow's repair, which this run did not do.
    Hold, FF       -2.4 ps    +3.3 ps
    Hold, SS       +14.8 ps   +23.5 ps
    =============  =========  ==========
+
+4 Routing ECO trial
+===================
+
+After run V4, flow/eco_route.tcl (``make eco-route``, not taken by the
+final stage) split the two nets on the ECO database: the loads, sorted
+along the longer side of each net, go to groups of at most 24, each
+behind a BUFx6f SLVT at its centre. The other cells stay locked while the
+new buffers are legalized, and only the touched nets lose their wires
+before incremental global and detailed routing::
+
+   ECO route: place10727, 66 loads in 3 groups
+   ECO route: place11078, 108 loads in 5 groups
+
+The first try stopped in the legalizer (DPL-0033), because
+``insert_buffer`` appends a number to each buffer name, so the new
+buffers were not found by name and were locked with the rest; they are
+now found by prefix. Incremental detailed routing then walked the whole
+die on each pass, about 11 minutes a pass on 8 threads (29.8 GB): 131
+violations after the first pass and 38 at 80% of the second when this
+record was written. Its result, the slews after extraction and a whole
+run remain to be judged.

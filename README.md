@@ -156,6 +156,7 @@ checks, beside a detailed routing run on 12 threads. Other targets:
 | `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make eco` | ECO stage on the routed database: Vt swaps for the slew limit and for hold at FF |
+| `make eco-route` | Trial routing ECO that splits the nets left over the slew limit, not taken by the final stage |
 | `make picture` | Density picture of the placed database |
 | `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
 
