@@ -70,7 +70,8 @@ placement and global route met their slew on estimated wire, with 20% of
 the limit in hand; routed, their nets are long enough on M2 and M3 that
 the far loads see up to 351 ps at FF. The ECO stage's SLVT swaps cannot
 carry that many loads. The nets need splitting, by a routing ECO or by a
-fanout bound in the flow's repair.
+fanout bound in the flow's repair. A routing ECO that splits them (`make
+eco-route`, run R3) is in trial and not yet judged.
 
 Clock insertion and skew miss at SS because of the SRAM clock pins,
 which the plan clocks about 22 ps ahead of their neighbours and which
