@@ -86,9 +86,11 @@ the end of each chain of cells, on the frozen RTL:
    C3, delay cells, register as placed   1,895   258     1,292       3,445
    C3, delay cells, register mid-width   1,709   0       1,214       2,923
    C3, as above, six register columns    1,883   0       1,531       3,414
+   C3, RTL of run E1, released tree      1,736   0       1,916       3,652
    ====================================  ======  ======  ==========  ======
 
-Run C2 did not class its shift and functional cells. Setup after repair
+Run C2 did not class its shift and functional cells. Repair at global
+route added 320 more hold buffers to the released layout (run R3). Setup after repair
 was +0.2 to +0.5 ps at SS and hold +11.3 to +11.9 ps at FF in each
 variant.
 
