@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts grt route eco eco-route final signoff gp early check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -148,15 +148,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	TMC_ECO_STEP=apply $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	test -f $@
 
-eco: $(RESULTS)/5_4_eco.odb
-
-$(eval $(call stamp,5_route_copy,$(RESULTS)/5_4_eco.odb))
-$(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
-	cp $(RESULTS)/5_4_eco.odb $@
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
-
-# Trial, not taken by the final stage until a whole run judges it: nets
-# that the swaps leave over the slew limit are split, and only the
+# Nets that the swaps leave over the slew limit are split, and only the
 # touched nets are routed again (flow/eco_route.tcl, run R3)
 $(eval $(call stamp,5_5_eco_route,$(RESULTS)/5_4_eco.odb $(BACKEND_FILES) flow/route.mk flow/eco_route.tcl))
 $(RESULTS)/5_5_eco_route.odb: $(STAMPS)/5_5_eco_route.sum
@@ -164,7 +156,12 @@ $(RESULTS)/5_5_eco_route.odb: $(STAMPS)/5_5_eco_route.sum
 	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
-eco-route: $(RESULTS)/5_5_eco_route.odb
+eco: $(RESULTS)/5_5_eco_route.odb
+
+$(eval $(call stamp,5_route_copy,$(RESULTS)/5_5_eco_route.odb))
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route_copy.sum
+	cp $(RESULTS)/5_5_eco_route.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
