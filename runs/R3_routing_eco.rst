@@ -71,8 +71,7 @@ crashed in OpenSTA; paths are now read before any swap. ::
 
 The slew swaps took both repair buffers to SLVT and left 40 pins over the
 limit in the flow's extraction, since a stronger threshold cannot carry
-66 and 108 loads. Those nets need splitting by a routing ECO or a fanout
-bound in the flow's repair, which this run did not do.
+66 and 108 loads. Those nets need splitting (section 4).
 
 .. table:: Flow's extracted timing after the final stage
 
@@ -101,7 +100,6 @@ The first try stopped in the legalizer (DPL-0033), because
 ``insert_buffer`` appends a number to each buffer name, so the new
 buffers were not found by name and were locked with the rest; they are
 now found by prefix. Incremental detailed routing then walked the whole
-die on each pass, about 11 minutes a pass on 8 threads (29.8 GB): 131
-violations after the first pass and 38 at 80% of the second when this
-record was written. Its result, the slews after extraction and a whole
-run remain to be judged.
+die on each pass, about 11 minutes a pass on 8 threads (29.8 GB), and
+ended clean: 131, 16, 3 and 0 violations. The final stage now takes this
+database (commit 3e29b51), and run V5 judged it: ``electrical`` passes.

@@ -35,6 +35,7 @@ clock tree use ideal clocks.
    R3   58ccee2   global route  -16.2      -99.8       +12.0 FF    0         n/a        n/a            R3_routing_eco.rst
    R3   58ccee2   detail route  +1.4 **    0           +3.3 FF **  0         0          n/a            R3_routing_eco.rst
    V4   58ccee2   sign-off      +1.4       0           +3.3 FF     0         0          13,996 cells   V4_signoff_release_candidate.rst
+   V5   5ce0c88   sign-off      +1.4       0           +3.3 FF     0         0          13,997 cells   V5_signoff_release.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.

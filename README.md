@@ -19,59 +19,49 @@ bottom centre.
 
 ## Status
 
-The design has not been signed off. The release run V4, one `make
-signoff` from a clean checkout of commit 58ccee2 laid out as CI lays it
-out, ended in `SIGNOFF OPEN`: 27 checks passed, and the one open item is
-`electrical`, with 24 pins at SS, 22 at TT and 40 at FF over the 320 ps
-transition limit (worst 350.7 ps at FF) on the loads of two high-fanout
-repair buffers. Every own check passed but the clock insertion and skew
-at SS. Each miss is listed below and in `signoff/pending` with its figure.
-The figures in this README come from run V4 unless the table names
-another run. The RTL changed once after the freeze of run F1, at commit
-04ed92d, for the reason given in run E1.
+The sign-off command passes, and the block is not signed off, because one
+of the project's own checks misses. The release run V5, one `make
+signoff` from a clean checkout of commit 5ce0c88 laid out as CI lays it
+out, ended in `SIGNOFF PASS` (28 checks passed, none open). Every own
+check passed but `make check-clock` at SS, where the clock insertion is
+368.8 ps against 350 ps and the skew over the sinks 117.2 ps against
+80 ps; FF meets both. That miss is listed below and in `signoff/pending`
+with its cause. The figures in this README come from run V5 unless the
+table names another run. The RTL changed once after the freeze of run
+F1, at commit 04ed92d, for the reason given in run E1.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, 16 items | all pass | 16 of 16 | V4 | closed |
-| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V4 | closed |
-| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V4 | closed |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | V4 | closed |
-| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,455 placed | V4 | closed, see below |
-| Setup at SS, extracted, func and shift | 0 ps | +1.4 ps, +151.1 ps | V4 | closed |
-| Hold at SS, TT, FF, extracted, both modes | 0 ps | +18.3, +11.8, +3.3 ps | V4 | closed |
-| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V4 | closed |
-| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V4 | closed |
-| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V4 | closed |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V4 | closed |
-| Data transition | 320 ps | 24 pins over at SS (324.7 ps), 22 at TT (331.5 ps), 40 at FF (350.7 ps) | V4 | open |
-| A buffer at each output port that switches | all | all, `scan_out` included | V4 | closed |
-| Clock transition at TT | 60 ps | 49.1 ps | V4 | closed |
-| Port registers within the clock window | as locked | met | V4 | closed |
-| Clock insertion at SS, FF | 350 ps | 368.7 ps, 237.7 ps | `make check-clock`, V4 | open at SS |
-| Clock skew over the sinks at SS, FF | 80 ps | 117.2 ps, 76.7 ps | `make check-clock`, V4 | open at SS |
-| Power on the sustained workload | reported | 50.9 mW (clock 10.1, SRAMs 21.5) | V4 | closed |
-| Static IR drop per rail | 3% | 1.01% (7.05 mV) | V4 | closed |
-| Utilization at the floorplan | 53% | passes | `make check-utilization`, V4 | closed |
-| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V4 | closed |
-| No control output unknown after reset | none | passes | `make xstate-sim`, V4 | closed |
-| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V4 | closed |
-| SLVT share | 28% | passes | `make check-slvt`, V4 | closed |
-| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 2.9 ps | `make check-liberty`, V4 | closed |
-| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +159.6 ps, hold +150.5 ps at worst | `make check-abutment`, V4 | closed |
-| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V4 | closed |
+| Bench on RTL, 16 items | all pass | 16 of 16 | V5 | closed |
+| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V5 | closed |
+| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V5 | closed |
+| Coverage, lines and branches | 90% | 98.6%, 97.4% | V5 | closed |
+| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,463 placed | V5 | closed, see below |
+| Setup at SS, extracted, func and shift | 0 ps | +1.4 ps, +151.1 ps | V5 | closed |
+| Hold at SS, TT, FF, extracted, both modes | 0 ps | +18.2, +11.7, +3.3 ps | V5 | closed |
+| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V5 | closed |
+| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V5 | closed |
+| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V5 | closed |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V5 | closed |
+| Data transition | 320 ps | no pin over at SS, TT, FF (24, 22 and 40 pins over in run V4) | V5 | closed |
+| A buffer at each output port that switches | all | all, `scan_out` included | V5 | closed |
+| Clock transition at TT | 60 ps | 49.1 ps | V5 | closed |
+| Port registers within the clock window | as locked | met | V5 | closed |
+| Clock insertion at SS, FF | 350 ps | 368.8 ps, 237.7 ps | `make check-clock`, V5 | open at SS |
+| Clock skew over the sinks at SS, FF | 80 ps | 117.2 ps, 76.7 ps | `make check-clock`, V5 | open at SS |
+| Power on the sustained workload | reported | 50.9 mW (clock 10.1, SRAMs 21.5) | V5 | closed |
+| Static IR drop per rail | 3% | 1.01% (7.05 mV) | V5 | closed |
+| Utilization at the floorplan | 53% | passes | `make check-utilization`, V5 | closed |
+| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V5 | closed |
+| No control output unknown after reset | none | passes | `make xstate-sim`, V5 | closed |
+| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V5 | closed |
+| SLVT share | 28% | passes | `make check-slvt`, V5 | closed |
+| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 2.9 ps | `make check-liberty`, V5 | closed |
+| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +159.5 ps, hold +150.5 ps at worst | `make check-abutment`, V5 | closed |
+| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V5 | closed |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
-
-The data transitions over the limit are the loads of two buffers that
-repair added at placement: `place10727` (BUFx5, 66 loads) and
-`place11078` (BUFx24, 108 scan-enable loads in the row fetch). Repair at
-placement and global route met their slew on estimated wire, with 20% of
-the limit in hand; routed, their nets are long enough on M2 and M3 that
-the far loads see up to 351 ps at FF. The ECO stage's SLVT swaps cannot
-carry that many loads. The nets need splitting, by a routing ECO or by a
-fanout bound in the flow's repair. A routing ECO that splits them (`make
-eco-route`, run R3) is in trial and not yet judged.
 
 Clock insertion and skew miss at SS because of the SRAM clock pins,
 which the plan clocks about 22 ps ahead of their neighbours and which
@@ -79,7 +69,17 @@ arrive last instead (295 to 369 ps). Their gates, sized up for the clock
 slew limit, were hung on tree nets up to 80 um away, whose wire the tree
 stage's estimate undercounts. The BUFx4 driver that the specification
 sets on every input, the clock pins included, adds 44 ps at SS; sign-off
-rejected a clock port without it (run C3).
+rejected a clock port without it (run C3). Two attempts have missed so
+far (a clock port without the driver, larger sink clusters); re-hanging
+the SRAM gates on early nets near them, with a buffer where the slew
+needs one, is the next.
+
+The data transitions that left run V4 open were the loads of two buffers
+that repair added at placement, with 66 and 108 loads. Repair at
+placement and global route met their slew on estimated wire with 20% of
+the limit in hand, but routed on M2 and M3 the far loads saw up to
+351 ps at FF. The routing ECO stage now splits such nets after the Vt
+swaps and routes only the touched nets again (run R3).
 
 The cell count is 1.7 times the first estimate, which was made before
 any synthesis. The planned size is now the trial synthesis count at
@@ -95,16 +95,15 @@ The final outline, fixed at RTL freeze from 53% starting utilization, is
 
 ## Release 1.0
 
-Release 1.0 is the layout of run V4 at commit 58ccee2, judged by the
-release run above. It is not signed off. It contains the RTL with its
-specification, reference model and testbench, the flow from RTL to GDS
-with the ECO stage, the sign-off configuration with the locked limits,
-the project's own checks, the hand-off views that `make views` builds
-(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
-integration notes (`doc/integration.rst`). It leaves open the data
-transitions on two nets and the clock insertion and skew at SS, as
-above. `signoff run --release` was not run, since the verdict was not
-`SIGNOFF PASS`.
+Release 1.0 is the layout of run V5 at commit 5ce0c88, judged by the
+release run above: `SIGNOFF PASS` from the command, and not signed off,
+since the clock insertion and skew at SS miss. It contains the RTL with
+its specification, reference model and testbench, the flow from RTL to
+GDS with both ECO stages, the sign-off configuration with the locked
+limits, the project's own checks, the hand-off views that `make views`
+builds (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
+integration notes (`doc/integration.rst`). It leaves open the clock
+insertion and skew at SS. `signoff run signoff/tawny_mc.toml --release` was started on the same clone after the verdict, and its verdict was not in when this landed.
 
 ## Layout of the repository
 
@@ -156,8 +155,7 @@ checks, beside a detailed routing run on 12 threads. Other targets:
 | `make signoff` | GDS from a clean checkout, then `signoff run` and the project's own checks |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make eco` | ECO stage on the routed database: Vt swaps for the slew limit and for hold at FF |
-| `make eco-route` | Trial routing ECO that splits the nets left over the slew limit, not taken by the final stage |
+| `make eco` | ECO stages on the routed database: Vt swaps for the slew limit and for hold at FF, then the split of nets still over the slew limit with incremental routing |
 | `make picture` | Density picture of the placed database |
 | `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
 
