@@ -37,9 +37,10 @@ V4 (+1.4 ps setup at SS, +3.3 ps hold at FF).
 
 ``electrical`` passes (13 of 13 items), and every other check passes as
 in run V4. The command and the own checks ran side by side in 25.0
-minutes. ``signoff run --release`` was started on the same clone once the
-verdict was in; its verdict is recorded in the README if it ended before
-this landed.
+minutes. ``signoff run --release`` then ran on the same clone, with its own
+output folder, in 23.6 minutes::
+
+   SIGNOFF PASS tawny_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 3 Figures
 =========
