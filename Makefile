@@ -115,7 +115,7 @@ gp: $(RESULTS)/3_3_place_gp.odb
 # ----------------------------------------------------------------------------
 BACKEND_FILES := $(CONFIG) $(BACKEND) flow/timing_report.tcl constraints/tawny_mc_func.sdc
 
-$(eval $(call stamp,4_cts,$(RESULTS)/3_place.odb $(BACKEND_FILES) flow/cts.mk flow/cts.tcl flow/cts_post.tcl flow/scan_reorder.tcl))
+$(eval $(call stamp,4_cts,$(RESULTS)/3_place.odb $(BACKEND_FILES) flow/cts.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_reorder.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sum
 	$(ORFS_BACK) do-cts
 

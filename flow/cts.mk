@@ -25,6 +25,11 @@ export TMC_SCAN_SEGMENT = 64
 # SRAM clocks, ahead of their neighbours (ps)
 export TMC_SRAM_CLOCK_LEAD = 22
 
+# Delay buffers of the tree whose every sink arrives later than the
+# earliest register plus this window are taken out (flow/clock_balance.tcl,
+# ps at SS as estimated after the tree)
+export TMC_CLOCK_WINDOW = 45
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

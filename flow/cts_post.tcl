@@ -17,12 +17,27 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
+# Delay buffers that overshoot
+# ----------------------------------------------------------------------------
+source $::env(TMC_ROOT)/flow/clock_balance.tcl
+set balanced [balance_clock $block clk_core $::env(TMC_CLOCK_WINDOW) 12]
+puts "Clock balance: $balanced delay buffers taken out before the SRAM clocks join"
+
+# The earliest register of the tree bounds the SRAM clocks below
+set clock_floor 1e30
+foreach sink [dict get [balance_walk $block clk_core] sinks] {
+    set arrival [balance_arrival [lindex $sink 0]]
+    if {$arrival ne ""} { set clock_floor [expr {min($clock_floor, $arrival)}] }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock gates onto the register tree
 # ----------------------------------------------------------------------------
-# Each gate joins the output net of an ungated tree buffer within 80 um,
+# Each gate joins the output net of an ungated leaf buffer within 80 um,
 # chosen so that the SRAM pin is clocked about TMC_SRAM_CLOCK_LEAD ahead
-# of the median flip-flop within 25 um, at SS. The early clock covers the
-# SRAM's hold at FF.
+# of the median flip-flop within 25 um, at SS, but not before the earliest
+# register of the tree, which would widen the skew. The early clock covers
+# the SRAM's hold at FF.
 proc centre {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -47,10 +62,14 @@ proc tree_root {net} {
     return ""
 }
 
-# Ungated buffers of the tree, by the port that they follow
+# Ungated leaf buffers of the tree, by the port that they follow. A gate
+# on a net higher up slows every branch below that net, and the gates
+# hung after it: in the first trial of run C4, the latest register moved
+# from 351.8 to 364.3 ps, and one SRAM pin from 306.6 ps when its gate
+# was hung to 346.9 ps after the rest.
 set buffers {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     dict lappend buffers [tree_root $output] [list $inst $output]
 }
@@ -74,30 +93,10 @@ foreach entry $sram_gates {
     [$block findInst [lindex $entry 0]] swapMaster [$db findMaster ICGx3_ASAP7_75t_SL]
 }
 
-foreach entry $sram_gates {
-    lassign $entry gate_name root_name sram_pin
-    set gate  [$block findInst $gate_name]
-    set clock [$gate findITerm CLK]
-    lassign [centre [[$block findInst [lindex [split $sram_pin /] 0]] \
-                         findITerm [lindex [split $sram_pin /] 1]]] pin_x pin_y
-
-    set arrivals {}
-    foreach pin $clock_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL"} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        lassign [centre $iterm] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > 25 * $dbu} continue
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne $root_name} continue
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    if {[llength $arrivals] == 0} {
-        error "cts_post.tcl: no flip-flop of $root_name near $sram_pin"
-    }
-    set arrivals [lsort -real $arrivals]
-    set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lead}]
-
+# Hang one gate on the tree net that brings its SRAM pin nearest the target
+proc hang_sram_gate {block gate_name root_name sram_pin target buffers} {
+    set dbu   [$block getDbUnitsPerMicron]
+    set clock [[$block findInst $gate_name] findITerm CLK]
     lassign [centre $clock] gate_x gate_y
     set best ""
     set best_error 1e9
@@ -131,6 +130,41 @@ foreach entry $sram_gates {
         $sram_pin [$best getName] $best_arrival $target]
 }
 
+set sram_targets [dict create]
+foreach entry $sram_gates {
+    lassign $entry gate_name root_name sram_pin
+    set gate  [$block findInst $gate_name]
+    set clock [$gate findITerm CLK]
+    lassign [centre [[$block findInst [lindex [split $sram_pin /] 0]] \
+                         findITerm [lindex [split $sram_pin /] 1]]] pin_x pin_y
+
+    set arrivals {}
+    foreach pin $clock_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL"} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [centre $iterm] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > 25 * $dbu} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne $root_name} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        error "cts_post.tcl: no flip-flop of $root_name near $sram_pin"
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [expr {max([lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lead, $clock_floor)}]
+
+    dict set sram_targets $gate_name $target
+    hang_sram_gate $block $gate_name $root_name $sram_pin $target $buffers
+}
+
+foreach entry $sram_gates {
+    lassign $entry gate_name root_name sram_pin
+    puts [format "SRAM clock %-40s at %6.1f ps, target %6.1f ps" $sram_pin \
+        [get_property [get_pins $sram_pin] arrival_max_rise] [dict get $sram_targets $gate_name]]
+}
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
@@ -162,42 +196,51 @@ proc larger_master {master} {
 }
 
 set ::db $db
-set tree_pins [concat \
-    [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] \
-    [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "name==CLK"]]
-set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
-    set drivers [dict create]
-    set worst 0.0
-    set worst_pin ""
-    foreach pin $tree_pins {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+proc size_up_tree {block} {
+    set tree_pins [concat \
+        [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] \
+        [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "name==CLK"]]
+    set upsized 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers [dict create]
+        set worst 0.0
+        set worst_pin ""
+        foreach pin $tree_pins {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$slew <= $::env(TMC_CLOCK_SLEW_SS)} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+            }
         }
-        if {$slew <= $::env(TMC_CLOCK_SLEW_SS)} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+        puts [format "Clock slew round %d: worst %.1f ps at SS at %s, %d drivers over %s ps" \
+            $round $worst $worst_pin [dict size $drivers] $::env(TMC_CLOCK_SLEW_SS)]
+        if {[dict size $drivers] == 0} break
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set master [larger_master [$inst getMaster]]
+            if {$master eq "NULL"} {
+                puts "Clock slew: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
+                continue
+            }
+            $inst swapMaster $master
+            incr upsized
         }
+        estimate_parasitics -placement
     }
-    puts [format "Clock slew round %d: worst %.1f ps at SS at %s, %d drivers over %s ps" \
-        $round $worst $worst_pin [dict size $drivers] $::env(TMC_CLOCK_SLEW_SS)]
-    if {[dict size $drivers] == 0} break
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        set master [larger_master [$inst getMaster]]
-        if {$master eq "NULL"} {
-            puts "Clock slew: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
-            continue
-        }
-        $inst swapMaster $master
-        incr upsized
-    }
-    estimate_parasitics -placement
+    puts "Clock slew: $upsized tree drivers sized up"
 }
-puts "Clock slew: $upsized tree drivers sized up"
+size_up_tree $block
+
+# Sizing moves the arrivals, so the delay buffers are judged once more,
+# and the drivers that then take more loads are sized again
+set balanced [balance_clock $block clk_core $::env(TMC_CLOCK_WINDOW) 12]
+puts "Clock balance: $balanced delay buffers taken out after sizing"
+size_up_tree $block
 
 # Shift paths ordered by clock arrival before hold repair
 source $::env(TMC_ROOT)/flow/scan_reorder.tcl
@@ -225,3 +268,13 @@ global_connect
 estimate_parasitics -placement
 report_corners $::env(REPORTS_DIR)/4_cts_timing.rpt "after repair" append
 report_tree $::env(REPORTS_DIR)/4_cts_clock.rpt append
+
+# Arrivals at SS after repair, as the flow estimates them
+set arrivals {}
+foreach sink [dict get [balance_walk $block clk_core] sinks] {
+    set arrival [balance_arrival [lindex $sink 0]]
+    if {$arrival ne ""} { lappend arrivals [list $arrival [balance_tree_pins [lindex $sink 0]]] }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+puts [format "Clock tree clk_core: %d sinks at %.1f ps (%s) to %.1f ps (%s) at SS" [llength $arrivals] \
+    {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
