@@ -140,7 +140,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sum
 # at FF (flow/eco.tcl), chosen on extracted parasitics in one session and
 # applied to a fresh copy of the routed database in another, since
 # extraction drops the router's patches (run V3).
-$(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl))
+$(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl flow/clock_balance.tcl))
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	rm -f $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
@@ -214,7 +214,7 @@ check-floorplan: $(CHECK_ODB)
 # buffers that placement adds are only final after detailed placement.
 # The entry checks run beside the flow in a folder of their own, and their
 # log is printed once both have ended.
-CI_CHECK_CORES ?= 6
+CI_CHECK_CORES ?= 9
 CI_ENTRY       := build/signoff/entry
 
 ci:

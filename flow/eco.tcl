@@ -1,5 +1,6 @@
 # ============================================================================
-# eco.tcl  Slew and hold repair on the routed database by Vt swaps
+# eco.tcl  Slew, setup and hold repair on the routed database by Vt swaps,
+#          and the choice of clock moves for flow/eco_route.tcl
 # ============================================================================
 # Repair at global route works on estimated wire, and after extraction a
 # few long nets of the return bus miss the 320 ps transition limit at SS.
@@ -59,6 +60,145 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, before the swaps"
+
+# ----------------------------------------------------------------------------
+# Registers on inner nets of the clock tree
+# ----------------------------------------------------------------------------
+# The tree builder leaves a few registers on nets that also drive tree
+# buffers, a level or more above the leaves, and they arrive first: the
+# four earliest sinks of run C4 (250.9 to 262.3 ps at SS, extracted; the
+# next at 268.0 ps) hung on nets of the fourth level. Each such register
+# moves to a leaf net of the same gate, or of the ungated tree, within
+# 40 um: the one whose registers arrive earliest at or after the earliest
+# register on any leaf net, so that its clock moves as little as it can,
+# among those whose loads stay 5 ps under the tree's slew limit. Leaf nets
+# are judged by the extracted arrivals and slews of their own loads, since
+# a trial connection would drop the extracted wire of the net. A move is
+# left out when the register's hold slack at FF, or the setup slack of the
+# paths that it launches at SS, would fall under 3 ps by the shift.
+# flow/eco_route.tcl makes the moves and routes the touched nets again.
+source $::env(TMC_ROOT)/flow/clock_balance.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The gate above a tree net, or the port for the ungated tree
+proc net_domain {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# A tree buffer drives a net with loads; the tree builder's dummy loads
+# (clkload*, buffers and inverters) drive none
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc worst_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay -endpoint_path_count 1 {*}$args]
+    if {[llength $paths] == 0} { return 1e-9 }
+    return [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]
+}
+
+# Sinks of each leaf net, and the registers on inner nets
+set leaf_sinks [dict create]
+set inner {}
+foreach sink [dict get [balance_walk $block clk_core] sinks] {
+    set iterm [lindex $sink 0]
+    set net [$iterm getNet]
+    set arrival [balance_arrival $iterm]
+    if {$arrival eq ""} continue
+    if {[drives_buffers $net]} {
+        lappend inner [list $iterm $arrival]
+    } else {
+        dict lappend leaf_sinks [$net getName] $arrival
+    }
+}
+set leaves [dict create]
+set floor 1e30
+dict for {net_name arrivals} $leaf_sinks {
+    set net [$block findNet $net_name]
+    set arrivals [lsort -real $arrivals]
+    set slew 0.0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set slew [expr {max($slew, [get_property [get_pins [balance_tree_pins $load]] slew_max])}]
+    }
+    dict set leaves [net_domain $net] $net_name \
+        [list $net [lindex $arrivals [expr {[llength $arrivals] / 2}]] $slew]
+    set floor [expr {min($floor, [lindex $arrivals 0])}]
+}
+
+set moves {}
+set out [open $report a]
+puts $out "clock: [llength $inner] sinks on inner tree nets, earliest sink on a leaf net [format %.1f $floor] ps at SS"
+foreach entry $inner {
+    lassign $entry iterm before
+    set name [balance_tree_pins $iterm]
+    set inst [$iterm getInst]
+    set old  [$iterm getNet]
+    lassign [$iterm getAvgXY] found x0 y0
+    set best ""
+    set best_error 1e9
+    dict for {net_name leaf} [dict get $leaves [net_domain $old]] {
+        lassign $leaf net arrival slew
+        if {$arrival < $floor || $slew > $::env(TMC_CLOCK_SLEW_SS) - 5.0} continue
+        set box [$net getTermBBox]
+        set dx [expr {max(0, [$box xMin] - $x0, $x0 - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y0, $y0 - [$box yMax])}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        if {$distance > 40} continue
+        set error [expr {$arrival - $floor + 0.1 * $distance}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        puts $out [format "  %s on %s at %.1f ps: no leaf net near, left" $name [$old getName] $before]
+        continue
+    }
+    set shift [expr {($best_arrival - $before) * 1e-12}]
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+    set hold  [worst_slack min -to $inputs]
+    set setup [worst_slack max -from [get_pins $name]]
+    if {$hold - $shift < 3e-12 || $setup - $shift < 3e-12} {
+        puts $out [format "  %s on %s at %.1f ps: %s at %.1f ps would leave hold %.1f ps, setup %.1f ps; left" \
+            $name [$old getName] $before [$best getName] $best_arrival \
+            [expr {($hold - $shift) * 1e12}] [expr {($setup - $shift) * 1e12}]]
+        continue
+    }
+    lappend moves [list [$inst getName] [[$iterm getMTerm] getName] [$best getName]]
+    puts $out [format "  %s from %s (%.1f ps) to %s (%.1f ps), hold %.1f ps and setup %.1f ps before" \
+        $name [$old getName] $before [$best getName] $best_arrival [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
+}
+close $out
+puts "ECO: [llength $moves] of [llength $inner] registers on inner tree nets to move to leaf nets"
+set stream [open $::env(OBJECTS_DIR)/5_4_eco_clock.txt w]
+foreach move $moves { puts $stream [join $move " "] }
+close $stream
 
 # ----------------------------------------------------------------------------
 # Drivers of pins over the slew limit
@@ -142,6 +282,81 @@ foreach name [dict keys $split] { puts $stream $name }
 close $stream
 
 # ----------------------------------------------------------------------------
+# Setup at SS by faster twins
+# ----------------------------------------------------------------------------
+# Repair at global route meets setup on estimated wire, and extraction can
+# leave an endpoint a few ps short where a leaf of the tree lands early.
+# A cell of the data path, from the endpoint back to the launching
+# flip-flop (left as it is), goes to its SLVT twin, which shares its
+# layout. A swap that does not raise the endpoint's slack, or takes hold at
+# FF below its value before this step or below the hold margin, whichever
+# is lower, is undone.
+set hold_margin  3.0
+set setup_margin 3.0
+set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin * 1e-12)}]
+set out [open $report a]
+puts $out "setup: endpoints under $setup_margin ps at SS, hold floor [format %.1f [expr {$hold_floor * 1e12}]] ps"
+
+proc endpoint_slack {name delay} {
+    set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 \
+        -to [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {[llength $ends] == 0} { return 1.0 }
+    return [[lindex $ends 0] slack]
+}
+
+# Cells of a path from its endpoint back (a path lists its pins from the
+# endpoint); the cell with a clock pin that launches it is included when
+# asked. A swap rebuilds the timing graph, so
+# paths are read before any swap.
+proc path_cells {end launch} {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set clocked [llength [get_pins -quiet -of_objects $cell -filter "is_clock==1"]]
+        if {$clocked && !$launch} break
+        lappend cells [sta::sta_to_db_inst $cell]
+        if {$clocked} break
+    }
+    return $cells
+}
+
+set targets {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                 -slack_max $setup_margin] {
+    lappend targets [list [get_full_name [$end pin]] [path_cells $end 0]]
+}
+
+set sped 0
+foreach target $targets {
+    lassign $target name cells
+    set before [endpoint_slack $name max]
+    set slack $before
+    foreach inst $cells {
+        if {$slack * 1e12 >= $setup_margin} break
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        set trial [endpoint_slack $name max]
+        if {$trial <= $slack || [sta::worst_slack_cmd min] < $hold_floor} {
+            $inst swapMaster [$db findMaster $master]
+            continue
+        }
+        set slack $trial
+        lappend swapped [list [$inst getName] [$twin getName]]
+        incr sped
+        puts $out "  $name: [$inst getName] $master to [$twin getName]"
+    }
+    puts $out [format "  %s: %.1f to %.1f ps" $name [expr {$before * 1e12}] [expr {$slack * 1e12}]]
+}
+set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+puts $out "setup: $sped cells swapped, [llength $ends] endpoints under 0 ps left"
+close $out
+puts "ECO: $sped cells swapped to SLVT for setup, [llength $ends] setup misses left"
+
+# ----------------------------------------------------------------------------
 # Hold at FF by slower twins
 # ----------------------------------------------------------------------------
 # Hold repair meets its margin on estimated wire, and extraction can leave
@@ -150,30 +365,20 @@ close $stream
 # flip-flop, goes to its slower twin (SLVT to LVT, LVT to RVT), which shares
 # its layout. A swap that takes setup at SS below its value before this
 # step, or below zero, is undone.
-set hold_margin 3.0
 set setup_floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
 set out [open $report a]
 puts $out "hold: endpoints under $hold_margin ps at FF, setup floor [format %.1f [expr {$setup_floor * 1e12}]] ps"
 
 proc hold_slack {name} {
-    set ends [find_timing_paths -path_delay min -endpoint_path_count 1 \
-        -to [get_pins [string map {[ \\[ ] \\]} $name]]]
-    if {[llength $ends] == 0} { return 1.0 }
-    return [[lindex $ends 0] slack]
+    return [endpoint_slack $name min]
 }
 
-# Endpoints and the cells of their data paths, nearest the endpoint first.
-# A swap rebuilds the timing graph, so paths are read before any swap.
+# Endpoints and the cells of their data paths, nearest the endpoint first,
+# the launching flip-flop last
 set targets {}
-foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set cells {}
-    foreach pin [lrange [[$end path] pins] 1 end] {
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        lappend cells [sta::sta_to_db_inst $cell]
-        if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock==1"]]} break
-    }
-    lappend targets [list [get_full_name [$end pin]] $cells]
+foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $hold_margin] {
+    lappend targets [list [get_full_name [$end pin]] [path_cells $end 1]]
 }
 
 set held 0

@@ -1,11 +1,15 @@
 # ============================================================================
-# eco_route.tcl  Nets over the slew limit split on the routed database
+# eco_route.tcl  Nets over the slew limit split, clock moves, on the routed
+#                database
 # ============================================================================
 # A net that the Vt swaps of flow/eco.tcl leave over the transition limit
 # carries too many loads for one driver once routed (run R3: 66 and 108
 # loads, up to 351 ps at FF). Its loads are cut into groups along the
 # net's longer side, each group gets a buffer of its own at its centre,
 # and only the touched nets are routed again.
+#
+# Registers that flow/eco.tcl moves from inner nets of the clock tree to
+# leaf nets are moved here, and their old and new nets routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
@@ -22,8 +26,22 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-if {[llength $drivers] == 0} {
-    puts "ECO route: no net to split"
+# Registers that move from inner nets of the clock tree to leaf nets
+# (flow/eco.tcl)
+set moves {}
+set stream [open $::env(OBJECTS_DIR)/5_4_eco_clock.txt]
+foreach line [split [read $stream] "\n"] {
+    if {$line eq ""} continue
+    # Names hold brackets and backslashes, so the line is split, not read
+    # as a list
+    set fields [split $line " "]
+    if {[llength $fields] != 3} { error "eco_route.tcl: unreadable line '$line'" }
+    lappend moves $fields
+}
+close $stream
+
+if {[llength $drivers] == 0 && [llength $moves] == 0} {
+    puts "ECO route: no net to split, no register to move"
     write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
     exit
 }
@@ -40,9 +58,24 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Split
+# Clock moves
 # ----------------------------------------------------------------------------
 set touched {}
+foreach move $moves {
+    lassign $move inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    set net  [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "eco_route.tcl: cannot move $inst_name/$pin_name to $net_name" }
+    set iterm [$inst findITerm $pin_name]
+    lappend touched [$iterm getNet] $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "ECO route: $inst_name/$pin_name to $net_name"
+}
+
+# ----------------------------------------------------------------------------
+# Split
+# ----------------------------------------------------------------------------
 foreach name $drivers {
     set driver [$block findInst $name]
     if {$driver eq "NULL"} { error "eco_route.tcl: no instance $name" }
