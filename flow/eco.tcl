@@ -357,6 +357,58 @@ close $out
 puts "ECO: $sped cells swapped to SLVT for setup, [llength $ends] setup misses left"
 
 # ----------------------------------------------------------------------------
+# Return inputs: delay cells that drive long wires
+# ----------------------------------------------------------------------------
+# Hold repair at the tree stage puts HB4xp67 delay cells on the return
+# inputs, which run from the west pins to the pass-through register at
+# mid-width. Sized on estimated wire, some drive the long part of that
+# wire, and at SS they then add up to 235 ps and 300 ps of slew (run C4),
+# which the two-instance check at SS pays for. Each delay cell on a return
+# input path whose output slew at SS passes 100 ps goes to its SLVT twin,
+# or else its LVT twin, where the endpoint keeps its hold margin at FF and
+# hold elsewhere stays above the floor; the worst output slew first.
+set out [open $report a]
+set delay_cells [dict create]
+foreach port [get_ports ref_in_*] {
+    foreach end [find_timing_paths -from $port -path_delay max -endpoint_path_count 1] {
+        set endpoint [get_full_name [$end pin]]
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {![string match HB* [get_property $cell ref_name]]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > 100.0} {
+                dict set delay_cells [get_full_name $cell] [list [sta::sta_to_db_inst $cell] $endpoint $slew]
+            }
+        }
+    }
+}
+puts $out "return inputs: [dict size $delay_cells] delay cells with more than 100 ps of output slew at SS"
+set faster 0
+foreach entry [lsort -real -decreasing -index 2 [dict values $delay_cells]] {
+    lassign $entry inst endpoint slew
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
+    set twins [expr {$vt eq "R" ? {SL L} : {SL}}]
+    foreach twin_vt $twins {
+        set twin [$db findMaster ${base}_ASAP7_75t_$twin_vt]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        if {[endpoint_slack $endpoint min] * 1e12 >= $hold_margin && [sta::worst_slack_cmd min] >= $hold_floor} {
+            lappend swapped [list [$inst getName] [$twin getName]]
+            incr faster
+            puts $out [format "  %s (%.1f ps) %s to %s, hold at %s %.1f ps" [$inst getName] $slew \
+                $master [$twin getName] $endpoint [expr {[endpoint_slack $endpoint min] * 1e12}]]
+            break
+        }
+        $inst swapMaster [$db findMaster $master]
+    }
+}
+puts $out "return inputs: $faster delay cells swapped to faster twins"
+close $out
+puts "ECO: $faster delay cells on return inputs swapped to faster twins"
+
+# ----------------------------------------------------------------------------
 # Hold at FF by slower twins
 # ----------------------------------------------------------------------------
 # Hold repair meets its margin on estimated wire, and extraction can leave
