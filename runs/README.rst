@@ -36,6 +36,10 @@ clock tree use ideal clocks.
    R3   58ccee2   detail route  +1.4 **    0           +3.3 FF **  0         0          n/a            R3_routing_eco.rst
    V4   58ccee2   sign-off      +1.4       0           +3.3 FF     0         0          13,996 cells   V4_signoff_release_candidate.rst
    V5   5ce0c88   sign-off      +1.4       0           +3.3 FF     0         0          13,997 cells   V5_signoff_release.rst
+   C4   d4d9c0f   clock tree    -0.2       -0.2        +11.5 FF    n/a       n/a        n/a            C4_clock_balance.rst
+   C4   d4d9c0f   global route  +0.1       0           +9.5 FF     0         n/a        n/a            C4_clock_balance.rst
+   C4   c486519   detail route  +3.8 **    0           +4.8 FF **  0         0          n/a            C4_clock_balance.rst
+   V6   c486519   sign-off      +3.8       0           +4.8 FF     0         0          14,031 cells   V6_signoff_release.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.

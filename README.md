@@ -11,7 +11,7 @@ reconstructed 8-bit pixels.
 
 ![Routed layout, cell density](runs/img/route.png)
 
-The picture shows cell density in the routed layout of run R3, fill and
+The picture shows cell density in the routed layout of run V6, fill and
 decap cells left out: the SRAM row in brown, the return pins on the west
 and east edges, the fabric pins along the north edge, and the return
 pass-through register with the staging FIFOs as the dense band at the
@@ -19,60 +19,61 @@ bottom centre.
 
 ## Status
 
-The sign-off command passes, and the block is not signed off, because one
-of the project's own checks misses. The release run V5, one `make
-signoff` from a clean checkout of commit 5ce0c88 laid out as CI lays it
-out, ended in `SIGNOFF PASS` (28 checks passed, none open). Every own
-check passed but `make check-clock` at SS, where the clock insertion is
-368.8 ps against 350 ps and the skew over the sinks 117.2 ps against
-80 ps; FF meets both. That miss is listed below and in `signoff/pending`
-with its cause. The figures in this README come from run V5 unless the
-table names another run. The RTL changed once after the freeze of run
-F1, at commit 04ed92d, for the reason given in run E1.
+The block is signed off. The release run V6, one `make signoff` from a
+clean checkout of commit c486519 laid out as CI lays it out, ended in
+`SIGNOFF PASS` (28 checks passed, none open), and every one of the
+project's own checks passed. `signoff/pending` is empty. The figures in
+this README come from run V6 unless the table names another run. The RTL
+changed once after the freeze of run F1, at commit 04ed92d, for the
+reason given in run E1.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, 16 items | all pass | 16 of 16 | V5 | closed |
-| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V5 | closed |
-| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V5 | closed |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | V5 | closed |
-| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,463 placed | V5 | closed, see below |
-| Setup at SS, extracted, func and shift | 0 ps | +1.4 ps, +151.1 ps | V5 | closed |
-| Hold at SS, TT, FF, extracted, both modes | 0 ps | +18.2, +11.7, +3.3 ps | V5 | closed |
-| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V5 | closed |
-| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V5 | closed |
-| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V5 | closed |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V5 | closed |
-| Data transition | 320 ps | no pin over at SS, TT, FF (24, 22 and 40 pins over in run V4) | V5 | closed |
-| A buffer at each output port that switches | all | all, `scan_out` included | V5 | closed |
-| Clock transition at TT | 60 ps | 49.1 ps | V5 | closed |
-| Port registers within the clock window | as locked | met | V5 | closed |
-| Clock insertion at SS, FF | 350 ps | 368.8 ps, 237.7 ps | `make check-clock`, V5 | open at SS |
-| Clock skew over the sinks at SS, FF | 80 ps | 117.2 ps, 76.7 ps | `make check-clock`, V5 | open at SS |
-| Power on the sustained workload | reported | 50.9 mW (clock 10.1, SRAMs 21.5) | V5 | closed |
-| Static IR drop per rail | 3% | 1.01% (7.05 mV) | V5 | closed |
-| Utilization at the floorplan | 53% | passes | `make check-utilization`, V5 | closed |
-| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V5 | closed |
-| No control output unknown after reset | none | passes | `make xstate-sim`, V5 | closed |
-| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V5 | closed |
-| SLVT share | 28% | passes | `make check-slvt`, V5 | closed |
-| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 2.9 ps | `make check-liberty`, V5 | closed |
-| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +159.5 ps, hold +150.5 ps at worst | `make check-abutment`, V5 | closed |
-| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V5 | closed |
+| Bench on RTL, 16 items | all pass | 16 of 16 | V6 | closed |
+| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V6 | closed |
+| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V6 | closed |
+| Coverage, lines and branches | 90% | 98.6%, 97.4% | V6 | closed |
+| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,944 placed | V6 | closed, see below |
+| Setup at SS, extracted, func and shift | 0 ps | +3.8 ps, +141.5 ps | V6 | closed |
+| Hold at SS, TT, FF, extracted, both modes | 0 ps | +23.7, +16.1, +4.8 ps | V6 | closed |
+| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V6 | closed |
+| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V6 | closed |
+| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V6 | closed |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V6 | closed |
+| Data transition | 320 ps | no pin over at SS, TT, FF (24, 22 and 40 pins over in run V4) | V6 | closed |
+| A buffer at each output port that switches | all | all, `scan_out` included | V6 | closed |
+| Clock transition at TT | 60 ps | 44.8 ps | V6 | closed |
+| Port registers within the clock window | as locked | met | V6 | closed |
+| Clock insertion at SS, FF | 350 ps | 341.4 ps, 234.2 ps (368.8 ps at SS in run V5) | `make check-clock`, V6 | closed |
+| Clock skew over the sinks at SS, FF | 80 ps | 73.4 ps, 59.1 ps (117.2 ps at SS in run V5) | `make check-clock`, V6 | closed |
+| Power on the sustained workload | reported | 50.7 mW (clock 9.9, SRAMs 21.5) | V6 | closed |
+| Static IR drop per rail | 3% | 1.22% (8.52 mV) | V6 | closed |
+| Utilization at the floorplan | 53% | passes | `make check-utilization`, V6 | closed |
+| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V6 | closed |
+| No control output unknown after reset | none | passes | `make xstate-sim`, V6 | closed |
+| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V6 | closed |
+| SLVT share | 28% | 10.3% | `make check-slvt`, V6 | closed |
+| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 3.0 ps | `make check-liberty`, V6 | closed |
+| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +73.0 ps, hold +188.1 ps at worst | `make check-abutment`, V6 | closed |
+| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V6 | closed |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
-Clock insertion and skew miss at SS because of the SRAM clock pins,
-which the plan clocks about 22 ps ahead of their neighbours and which
-arrive last instead (295 to 369 ps). Their gates, sized up for the clock
-slew limit, were hung on tree nets up to 80 um away, whose wire the tree
-stage's estimate undercounts. The BUFx4 driver that the specification
-sets on every input, the clock pins included, adds 44 ps at SS; sign-off
-rejected a clock port without it (run C3). Two attempts have missed so
-far (a clock port without the driver, larger sink clusters); re-hanging
-the SRAM gates on early nets near them, with a buffer where the slew
-needs one, is the next.
+Clock insertion and skew missed at SS up to run V5 (368.8 ps and
+117.2 ps). The tree builder's latency balancer had padded gated branches
+with delay buffers that overshot by up to 70 ps at SS, and the SRAM
+clock gates followed the late registers near them. Three attempts were
+made: a clock port without the BUFx4 driver, which sign-off's `sdc`
+check rejected, and larger sink clusters, which gave a later tree (both
+run C3); then run C4, which takes out the delay buffers that overshoot,
+hangs the SRAM clock gates on leaf nets, and moves, on the routed
+layout, the four registers that the tree builder had left on inner nets
+to leaf nets. The margins are thin: 8.6 ps on insertion and 6.6 ps on
+skew at SS. The ECO also swaps one setup path cell and 153 return-input
+delay cells that drove long wires to faster twins of the same layout;
+without the latter, the two-instance check missed at SS by 8.9 ps (run
+C4).
 
 The data transitions that left run V4 open were the loads of two buffers
 that repair added at placement, with 66 and 108 loads. Repair at
@@ -93,17 +94,20 @@ The final outline, fixed at RTL freeze from 53% starting utilization, is
 152.010 um wide and 193.050 um tall, 29,345.5 um2, height over width
 1.270 (run F1).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run V5 at commit 5ce0c88, judged by the
-release run above: `SIGNOFF PASS` from the command, and not signed off,
-since the clock insertion and skew at SS miss. It contains the RTL with
-its specification, reference model and testbench, the flow from RTL to
-GDS with both ECO stages, the sign-off configuration with the locked
-limits, the project's own checks, the hand-off views that `make views`
-builds (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
-integration notes (`doc/integration.rst`). It leaves open the clock
-insertion and skew at SS. `signoff run signoff/tawny_mc.toml --release`, run on the same clone after the verdict, applied the release bars and also ended in `SIGNOFF PASS` (29 checks passed, the record among them, 23.6 minutes).
+Release 1.1 is the layout of run V6 at commit c486519, judged by the
+release run above: `SIGNOFF PASS` from the command and every own check
+passing, so the block is signed off. It contains the RTL with its
+specification, reference model and testbench, the flow from RTL to GDS
+with both ECO stages, the sign-off configuration with the locked limits,
+the project's own checks, the hand-off views that `make views` builds
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
+integration notes (`doc/integration.rst`).
+
+Release 1.0 was the layout of run V5 at commit 5ce0c88: `SIGNOFF PASS`
+from the command (and from `--release`), and not signed off, since the
+clock insertion and skew at SS missed.
 
 ## Layout of the repository
 
