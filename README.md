@@ -103,7 +103,11 @@ specification, reference model and testbench, the flow from RTL to GDS
 with both ECO stages, the sign-off configuration with the locked limits,
 the project's own checks, the hand-off views that `make views` builds
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
-integration notes (`doc/integration.rst`).
+integration notes (`doc/integration.rst`). `signoff run
+signoff/tawny_mc.toml --release`, run on the same clone after the
+verdict with an output folder of its own, applied the release bars and
+also ended in `SIGNOFF PASS` (29 checks passed, the record among them,
+23.3 minutes).
 
 Release 1.0 was the layout of run V5 at commit 5ce0c88: `SIGNOFF PASS`
 from the command (and from `--release`), and not signed off, since the
@@ -144,9 +148,9 @@ the flow through global and detailed placement, `signoff run --early` on
 the placed database, and the floorplan and scan check. The checks read the
 legalized placement, because keep-outs and the supplies of the buffers
 that placement adds are final only after detailed placement. The entry
-checks run beside the flow. A clean clone of commit 88ca3d5 with an empty
-HOME passed it in 20 minutes on 4 flow threads and 2 for the entry
-checks, beside a detailed routing run on 12 threads. Other targets:
+checks run beside the flow, on 9 threads, and the flow on 6. A clean
+clone of commit 62c3b61 with an empty HOME passed `.ci/run` in 16.8
+minutes, beside a 10-thread sign-off run. Other targets:
 
 | Target | Result |
 |---|---|
