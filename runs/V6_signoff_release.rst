@@ -27,7 +27,10 @@ leaves the list empty.
    own-checks: PASS
 
 The command and the own checks ran side by side in 23.4 minutes. Every
-own check passed.
+own check passed. ``signoff run --release`` then ran on the same clone,
+with its own output folder, in 23.3 minutes::
+
+   SIGNOFF PASS tawny_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 2 Figures
 =========
