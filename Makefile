@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -65,6 +65,19 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sum
 	$(ORFS) do-1_synth
 
 synth: $(RESULTS)/1_synth.odb
+
+# Cells of each unit: the same synthesis with the hierarchy kept, in a
+# build folder of its own (flow/synth_units.tcl)
+UNITS ?= build/units
+synth-units:
+	@mkdir -p $(UNITS)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+	    WORK_HOME=$(CURDIR)/$(UNITS) RESULTS_DIR=$(CURDIR)/$(UNITS)/results \
+	    LOG_DIR=$(CURDIR)/$(UNITS)/logs REPORTS_DIR=$(CURDIR)/$(UNITS)/reports \
+	    OBJECTS_DIR=$(CURDIR)/$(UNITS)/objects NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS='$(DONT_USE)' SYNTH_SCRIPT=$(CURDIR)/flow/synth_units.tcl \
+	    do-yosys-canonicalize do-yosys
+	python3 scripts/unit_cells.py $(UNITS)/reports/synth_units_stat.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan, SRAMs, taps and power grid
