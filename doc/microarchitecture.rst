@@ -158,3 +158,134 @@ reset synchronously; datapath registers, the pass-through register and the
 handshake holding registers have no reset. Register groups with an enable
 are clocked through ``tmc_clock_gate``, whose test enable is ``scan_en``.
 The SRAM wrappers gate each port's clock with its enable.
+
+5 Area and power recovery
+=========================
+
+Release 1.2 takes cells and power out of the block while it keeps the
+function, the clock, the outline and the pin map of release 1.1, so that
+it drops into the same place in the SoC's row. Its goals are at most
+78,300 standard cells after synthesis and at most 48.2 mW on the sustained
+workload, against 86,995 cells and 50.7 mW for release 1.1 (run V6). The
+starting figures by unit are in run A1. Of the 50.7 mW, 12.0 mW is the
+fixed allowance of the eight SRAMs and 9.5 mW the clock pins of the SRAMs
+themselves, so the changes below must find their 2.5 mW in the 29.2 mW of
+clock, register and logic power.
+
+5.1 Row fetch
+-------------
+
+The row fetch has 25,600 cells in the hierarchical count, lanes excluded.
+About 7,500 of them are the byte crossbar (16 selects of 8 bits, each one
+of 24 bytes), about 6,000 the GMC position arithmetic of the eight lanes,
+and about 1,950 the index arithmetic of the 16 selects.
+
+.. table:: Row fetch changes
+
+   =================================  ===================================  ============  ==================================
+   Change                             What goes                            Expected      Why function and throughput stay
+   =================================  ===================================  ============  ==================================
+   One alignment per row              16 mirror and clamp index units,     about 530     The base byte, the number of
+                                      128 position flip-flops              cells         low-clamped selects and the first
+                                                                                         high-clamped select are formed
+                                                                                         once in tag stage 3. Each select
+                                                                                         adds a constant and picks the low
+                                                                                         limit, the high limit or the
+                                                                                         aligned byte. Quarter-pel
+                                                                                         mirroring is a fixed permutation
+                                                                                         of selects 0 to 2 when c0 is 0,
+                                                                                         and of 12 to 15 when c0 + 8 is N.
+                                                                                         Compared with the old index
+                                                                                         function over every legal row.
+   Crossbar as decoded AND-OR         the indexed part-select of each      about 2,300   Same bytes for indices 0 to 23,
+                                      select                               cells         zero for 24 to 31, as before.
+   Job queue 8 -> 2 entries           426 flip-flops and the 8-way head    about 800     The fetch generator has its own
+                                      multiplexer                          cells         queue of 8 jobs ahead of it, so
+                                                                                         the queue was full in every run.
+                                                                                         With two entries the next job is
+                                                                                         at the head one cycle after a pop,
+                                                                                         and each job lasts at least 8 ops.
+   GMC positions serialized           seven of the eight copies of the     about 4,500   One unit computes sel_a, sel_b,
+                                      position difference, saturation      cells         row_a and row_c for one lane a
+                                      and clamp                                          cycle while the previous GMC job
+                                                                                         drains, with the same expressions.
+                                                                                         The workload holds no GMC job, and
+                                                                                         a GMC job may start up to 2 cycles
+                                                                                         later than before.
+   Stage gates on valid               clock edges of idle stage and tag    power         The enables of stages 1 to 3 were
+                                      registers                                          high whenever the pipeline was
+                                                                                         empty (86% of cycles open on the
+                                                                                         workload against 78% busy).
+   =================================  ===================================  ============  ==================================
+
+The output queue stays at 8 entries: with 4 the workload took 213 cycles a
+macroblock against 186. The window table keeps its 16 entries, one for
+each slot number of the reference capture. Sharing the table's two read
+ports would save about 150 cells for a new arbitration hazard and is not
+done.
+
+5.2 GMC warp
+------------
+
+The warp keeps its microcode, sequencer and stepper schedule, so every GMC
+job takes the same cycles, and narrows its datapath to what the standard's
+ranges need. The widths are derived in the *Tawny-MC block
+specification*, section 2.1.
+
+.. table:: GMC warp changes
+
+   =================================  ===================================  ============  ==================================
+   Change                             What goes                            Expected      Why function and throughput stay
+   =================================  ===================================  ============  ==================================
+   Datapath 48 -> 34 bits             14 bits of the 13 registers, the     about 2,300   No intermediate value exceeds 33
+                                      two 16-way read multiplexers, the    cells         bits and a sign for any legal
+                                      operand, shift and adder paths and                 warp, so every write of the
+                                      the four position accumulators                     34-bit datapath equals that of
+                                                                                         the 48-bit one.
+   Position after the shift, 27 bits  21 bits of the shifted position      about 300     The shifted position is at most
+                                      and its saturation                   cells         2^25.1 in magnitude.
+   Divider 32 -> 31 bits              one flip-flop and four setup         small         The dividend is below 2^31.
+                                      cycles a picture
+   Clock gates                        hold multiplexers of the operand,    about 200     Each gated group loads only under
+                                      divider, window and macroblock       cells, and    its own enable, as before.
+                                      registers; clock edges of the        0.6 mW
+                                      microcode word and the positions
+                                      while no GMC job runs
+   =================================  ===================================  ============  ==================================
+
+5.3 Clock gates in the other units
+----------------------------------
+
+On the workload, 2,471 of the 16,429 flip-flops of release 1.1 are clocked
+straight from the root, and their clock pins draw 3.2 mW. Register groups
+of the vector decoder, reference capture, fetch generator, residual buffer
+and command parser that load under an enable and change in fewer than one
+cycle in ten (the 112 stored vectors, the capture's offsets and remaining
+counts, the slot table and others, about 1.6 mW in all by run A1) go behind
+``tmc_clock_gate``. A gate also removes the hold multiplexer of every bit
+behind it. Registers of the clock-domain crossings keep their structure,
+and flip-flops keep their reset where section 4 asks for it.
+
+5.4 Not changed
+---------------
+
+The SRAMs draw their power from the clock pulses of their ports, which the
+wrappers already gate with the enables. Each luma bank is read about 90
+times a quarter-pel macroblock, since each of the four blocks reads its 15
+rows for each direction. Reading only the words that a row needs would save
+at most one word in four on quarter-pel rows, about 0.5 mW, for a new
+assembly order in the row registers, and is not done. The lanes (10.5 mW)
+compute only on valid rows already.
+
+5.5 Flow
+--------
+
+The flow corrects at their own stages three things that release 1.1 left
+to its routing ECO. Repair at placement, after the tree and at global
+route bounds the fanout of every signal net to 32, so that no repair
+buffer drives a hundred loads. The tree stage moves registers that the
+tree builder leaves on inner nets to leaf nets of their own gate, and swaps
+return-input delay cells that drive long wires to faster twins after hold
+repair. It also charges each SRAM clock gate with the delay that its load
+adds to the registers below the leaf it joins. The ECO stays as the last
+step, and its record says how many changes it still makes.
