@@ -73,7 +73,7 @@ to 50.743 mW, the figure of run V6::
    lanes (8)           2.702   2.021     5.750   0      10.473
    residual buffer     0.178   0.055     0.036   0      0.269
    reconstruction      0.127   0.080     0.339   0      0.546
-   top level           0.064   0       0.144     9.468  9.676
+   top level           0.064   0         0.144   9.468  9.676
    clock tree          9.598   0         0       0      9.598
    Total               16.356  3.415     9.504   9.468  38.743
    ==================  ======  ========  ======  =====  ======
