@@ -111,7 +111,7 @@ $(eval $(call stamp,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/scan_stitch.t
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/3_3_place_gp.sum
 	$(ORFS) do-3_3_place_gp
 
-$(eval $(call stamp,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
+$(eval $(call stamp,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb flow/place.mk flow/place_resize.tcl))
 $(RESULTS)/3_4_place_resized.odb: $(STAMPS)/3_4_place_resized.sum
 	$(ORFS) do-3_4_place_resized
 
@@ -128,7 +128,7 @@ gp: $(RESULTS)/3_3_place_gp.odb
 # ----------------------------------------------------------------------------
 BACKEND_FILES := $(CONFIG) $(BACKEND) flow/timing_report.tcl constraints/tawny_mc_func.sdc
 
-$(eval $(call stamp,4_cts,$(RESULTS)/3_place.odb $(BACKEND_FILES) flow/cts.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_reorder.tcl))
+$(eval $(call stamp,4_cts,$(RESULTS)/3_place.odb $(BACKEND_FILES) flow/cts.mk flow/cts.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/vt_swaps.tcl flow/scan_reorder.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sum
 	$(ORFS_BACK) do-cts
 
@@ -153,7 +153,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sum
 # at FF (flow/eco.tcl), chosen on extracted parasitics in one session and
 # applied to a fresh copy of the routed database in another, since
 # extraction drops the router's patches (run V3).
-$(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl flow/clock_balance.tcl))
+$(eval $(call stamp,5_4_eco,$(RESULTS)/5_3_fillcell.odb $(BACKEND_FILES) flow/eco.tcl flow/clock_balance.tcl flow/vt_swaps.tcl))
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	rm -f $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

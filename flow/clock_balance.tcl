@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl  Delay buffers of the tree that overshoot, taken out
+# clock_balance.tcl  Delay buffers and sinks of the clock tree
 # ============================================================================
 
 # The tree builder pads the shorter branches with delay buffers
@@ -54,6 +54,124 @@ proc balance_walk {block port} {
         }
     }
     return [dict create sinks $sinks buffers $below]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The gate above a tree net, or the port for the ungated tree
+proc net_domain {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# A tree buffer drives a net with loads; the tree builder's dummy loads
+# (clkload*, buffers and inverters) drive none
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Registers on inner tree nets, and the leaf nets of each domain with the
+# median arrival and worst slew of their loads; floor is the earliest
+# register on any leaf net
+proc balance_leaves {block port} {
+    set leaf_sinks [dict create]
+    set inner {}
+    foreach sink [dict get [balance_walk $block $port] sinks] {
+        set iterm [lindex $sink 0]
+        set net [$iterm getNet]
+        set arrival [balance_arrival $iterm]
+        if {$arrival eq ""} continue
+        if {[drives_buffers $net]} {
+            lappend inner [list $iterm $arrival]
+        } else {
+            dict lappend leaf_sinks [$net getName] $arrival
+        }
+    }
+    set leaves [dict create]
+    set floor 1e30
+    dict for {net_name arrivals} $leaf_sinks {
+        set net [$block findNet $net_name]
+        set arrivals [lsort -real $arrivals]
+        set slew 0.0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [expr {max($slew, [get_property [get_pins [balance_tree_pins $load]] slew_max])}]
+        }
+        dict set leaves [net_domain $net] $net_name \
+            [list $net [lindex $arrivals [expr {[llength $arrivals] / 2}]] $slew]
+        set floor [expr {min($floor, [lindex $arrivals 0])}]
+    }
+    return [dict create inner $inner leaves $leaves floor $floor]
+}
+
+# The leaf net of the register's own domain within max_distance (um) whose
+# registers arrive earliest at or after the floor, among those whose loads
+# stay under slew_limit; returns the net and its median arrival, or ""
+proc balance_leaf_choice {block leaves floor iterm slew_limit max_distance} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x0 y0
+    set domain [net_domain [$iterm getNet]]
+    if {![dict exists $leaves $domain]} { return "" }
+    set best ""
+    set best_error 1e9
+    dict for {net_name leaf} [dict get $leaves $domain] {
+        lassign $leaf net arrival slew
+        if {$arrival < $floor || $slew > $slew_limit} continue
+        set box [$net getTermBBox]
+        set dx [expr {max(0, [$box xMin] - $x0, $x0 - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y0, $y0 - [$box yMax])}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        if {$distance > $max_distance} continue
+        set error [expr {$arrival - $floor + 0.1 * $distance}]
+        if {$error < $best_error} {
+            set best [list $net $arrival]
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# Registers on inner tree nets join a leaf net of their own domain
+proc balance_attach_inner {block port slew_limit max_distance} {
+    set tree  [balance_leaves $block $port]
+    set moved 0
+    foreach entry [dict get $tree inner] {
+        lassign $entry iterm before
+        set choice [balance_leaf_choice $block [dict get $tree leaves] [dict get $tree floor] \
+                        $iterm $slew_limit $max_distance]
+        if {$choice eq ""} {
+            puts [format "Clock leaves: %s on %s at %.1f ps, no leaf net near" \
+                [balance_tree_pins $iterm] [[$iterm getNet] getName] $before]
+            continue
+        }
+        lassign $choice net arrival
+        puts [format "Clock leaves: %s from %s (%.1f ps) to %s (%.1f ps)" \
+            [balance_tree_pins $iterm] [[$iterm getNet] getName] $before [$net getName] $arrival]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+    }
+    return [list $moved [llength [dict get $tree inner]]]
 }
 
 # Take a buffer out: its loads join its input net

@@ -38,3 +38,10 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock pins at SS, for 60 ps at TT with room for routed wire (ps)
 export TMC_CLOCK_SLEW_SS = 75
+
+# Delay cells on return inputs with more output slew at SS than this go to
+# faster twins after hold repair (ps, estimated wire). Extraction about
+# doubles the estimate on these wires (160.8 ps at the tree stage against
+# 317.6 ps extracted for the worst of run V6), and the routing ECO takes
+# those over 100 ps once extracted.
+export TMC_RETURN_SLEW_SS = 50

@@ -23,6 +23,17 @@ source $::env(TMC_ROOT)/flow/clock_balance.tcl
 set balanced [balance_clock $block clk_core $::env(TMC_CLOCK_WINDOW) 12]
 puts "Clock balance: $balanced delay buffers taken out before the SRAM clocks join"
 
+# ----------------------------------------------------------------------------
+# Registers on inner tree nets
+# ----------------------------------------------------------------------------
+# The tree builder leaves a few registers on nets that also drive tree
+# buffers. They arrive first and set the skew (run C4: the four earliest
+# sinks, moved only by the routing ECO), so each joins a leaf net of its
+# own gate, or of the ungated tree, within 40 um.
+lassign [balance_attach_inner $block clk_core [expr {$::env(TMC_CLOCK_SLEW_SS) - 5.0}] 40] moved inner
+estimate_parasitics -placement
+puts "Clock leaves: $moved of $inner registers on inner tree nets moved to leaf nets"
+
 # The earliest register of the tree bounds the SRAM clocks below
 set clock_floor 1e30
 foreach sink [dict get [balance_walk $block clk_core] sinks] {
@@ -94,10 +105,56 @@ foreach entry $sram_gates {
 }
 
 # Hang one gate on the tree net that brings its SRAM pin nearest the target
-proc hang_sram_gate {block gate_name root_name sram_pin target buffers} {
+# Latest arrival of the net's own loads
+proc latest_load {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [balance_arrival $iterm]
+        if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+# Latest register below each leaf net of the ungated tree, and below the
+# whole tree
+proc latest_below {block port buffers} {
+    set leaf_nets [dict create]
+    foreach candidate [dict get $buffers $port] { dict set leaf_nets [[lindex $candidate 1] getName] 1 }
+    set tree [balance_walk $block $port]
+    set latest [dict create]
+    set overall 0.0
+    foreach sink [dict get $tree sinks] {
+        set iterm [lindex $sink 0]
+        set arrival [balance_arrival $iterm]
+        if {$arrival eq ""} continue
+        set overall [expr {max($overall, $arrival)}]
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            if {[dict exists $leaf_nets [$net getName]]} {
+                set name [$net getName]
+                if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+                    dict set latest $name $arrival
+                }
+                break
+            }
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            set input [$driver findITerm $pin]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    dict set latest "" $overall
+    return $latest
+}
+
+proc hang_sram_gate {block gate_name root_name sram_pin target buffers latest} {
     set dbu   [$block getDbUnitsPerMicron]
     set clock [[$block findInst $gate_name] findITerm CLK]
     lassign [centre $clock] gate_x gate_y
+    set overall [dict get $latest ""]
     set best ""
     set best_error 1e9
     foreach candidate [dict get $buffers $root_name] {
@@ -105,16 +162,24 @@ proc hang_sram_gate {block gate_name root_name sram_pin target buffers} {
         lassign [centre [$buffer findITerm Y]] x y
         set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
         if {$distance > 80} continue
+        set before [latest_load $net]
         $clock connect $net
         set arrival [get_property [get_pins $sram_pin] arrival_max_rise]
         set slew [worst_load_slew $net]
+        set delay [expr {max(0.0, [latest_load $net] - $before)}]
         $clock disconnect
         if {$arrival eq "" || $arrival eq "INF"} continue
 
-        # A short wire wins a near tie. A net that the gate would take past
-        # the tree's slew limit at any of its loads is taken only where no
-        # other is near.
-        set error [expr {abs($arrival - $target) + 0.1 * $distance}]
+        # A short wire wins a near tie. The gate's load delays every
+        # register below the net: in run V6 three SRAM gates on one leaf
+        # with the reference capture's bank gates set the insertion at SS,
+        # so a net whose latest register would then pass the tree's latest
+        # pays twice that excess, and every net pays half its delay. A net
+        # that the gate would take past the tree's slew limit at any of its
+        # loads is taken only where no other is near.
+        set below [expr {[dict exists $latest [$net getName]] ? [dict get $latest [$net getName]] : 0.0}]
+        set error [expr {abs($arrival - $target) + 0.1 * $distance + 0.5 * $delay
+                         + 2.0 * max(0.0, $below + $delay - $overall)}]
         if {$slew > $::env(TMC_CLOCK_SLEW_SS)} { set error [expr {$error + 1000.0}] }
         if {$error < $best_error} {
             set best $net
@@ -156,7 +221,7 @@ foreach entry $sram_gates {
     set target [expr {max([lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lead, $clock_floor)}]
 
     dict set sram_targets $gate_name $target
-    hang_sram_gate $block $gate_name $root_name $sram_pin $target $buffers
+    hang_sram_gate $block $gate_name $root_name $sram_pin $target $buffers [latest_below $block $root_name $buffers]
 }
 
 foreach entry $sram_gates {
@@ -175,6 +240,7 @@ source $::env(TMC_FUNC_SDC)
 # never timed there. The flow leaves it free for the shift paths through
 # SI, and drops the paths from the port itself.
 set_false_path -from [get_ports scan_en]
+set_max_fanout $::env(TMC_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -261,6 +327,16 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
+
+# Return-input delay cells that drive long wires go to faster twins here,
+# on estimated wire, so that the routing ECO finds few left
+source $::env(TMC_ROOT)/flow/vt_swaps.tcl
+estimate_parasitics -placement
+set hold_floor [expr {min([sta::worst_slack_cmd min], $::env(HOLD_SLACK_MARGIN) * 1e-12)}]
+set out [open $::env(REPORTS_DIR)/4_cts_return.rpt w]
+set swaps [return_delay_cells $::env(TMC_RETURN_SLEW_SS) $::env(HOLD_SLACK_MARGIN) $hold_floor $out]
+close $out
+puts "Return inputs: [llength $swaps] delay cells swapped to faster twins"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -15,6 +15,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(TMC_ROOT)/flow/timing_report.tcl
+source $::env(TMC_ROOT)/flow/vt_swaps.tcl
 
 set db     [ord::get_db]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
@@ -81,74 +82,16 @@ source $::env(TMC_ROOT)/flow/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-# The gate above a tree net, or the port for the ungated tree
-proc net_domain {net} {
-    while 1 {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "" }
-        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-# A tree buffer drives a net with loads; the tree builder's dummy loads
-# (clkload*, buffers and inverters) drive none
-proc drives_buffers {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal]} { return 1 }
-        }
-    }
-    return 0
-}
-
 proc worst_slack {delay args} {
     set paths [find_timing_paths -path_delay $delay -endpoint_path_count 1 {*}$args]
     if {[llength $paths] == 0} { return 1e-9 }
     return [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]
 }
 
-# Sinks of each leaf net, and the registers on inner nets
-set leaf_sinks [dict create]
-set inner {}
-foreach sink [dict get [balance_walk $block clk_core] sinks] {
-    set iterm [lindex $sink 0]
-    set net [$iterm getNet]
-    set arrival [balance_arrival $iterm]
-    if {$arrival eq ""} continue
-    if {[drives_buffers $net]} {
-        lappend inner [list $iterm $arrival]
-    } else {
-        dict lappend leaf_sinks [$net getName] $arrival
-    }
-}
-set leaves [dict create]
-set floor 1e30
-dict for {net_name arrivals} $leaf_sinks {
-    set net [$block findNet $net_name]
-    set arrivals [lsort -real $arrivals]
-    set slew 0.0
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set slew [expr {max($slew, [get_property [get_pins [balance_tree_pins $load]] slew_max])}]
-    }
-    dict set leaves [net_domain $net] $net_name \
-        [list $net [lindex $arrivals [expr {[llength $arrivals] / 2}]] $slew]
-    set floor [expr {min($floor, [lindex $arrivals 0])}]
-}
+set tree   [balance_leaves $block clk_core]
+set inner  [dict get $tree inner]
+set leaves [dict get $tree leaves]
+set floor  [dict get $tree floor]
 
 set moves {}
 set out [open $report a]
@@ -158,24 +101,9 @@ foreach entry $inner {
     set name [balance_tree_pins $iterm]
     set inst [$iterm getInst]
     set old  [$iterm getNet]
-    lassign [$iterm getAvgXY] found x0 y0
     set best ""
-    set best_error 1e9
-    dict for {net_name leaf} [dict get $leaves [net_domain $old]] {
-        lassign $leaf net arrival slew
-        if {$arrival < $floor || $slew > $::env(TMC_CLOCK_SLEW_SS) - 5.0} continue
-        set box [$net getTermBBox]
-        set dx [expr {max(0, [$box xMin] - $x0, $x0 - [$box xMax])}]
-        set dy [expr {max(0, [$box yMin] - $y0, $y0 - [$box yMax])}]
-        set distance [expr {double($dx + $dy) / $dbu}]
-        if {$distance > 40} continue
-        set error [expr {$arrival - $floor + 0.1 * $distance}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-            set best_arrival $arrival
-        }
-    }
+    lassign [balance_leaf_choice $block $leaves $floor $iterm [expr {$::env(TMC_CLOCK_SLEW_SS) - 5.0}] 40] \
+        best best_arrival
     if {$best eq ""} {
         puts $out [format "  %s on %s at %.1f ps: no leaf net near, left" $name [$old getName] $before]
         continue
@@ -297,13 +225,6 @@ set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin * 1e-12)}]
 set out [open $report a]
 puts $out "setup: endpoints under $setup_margin ps at SS, hold floor [format %.1f [expr {$hold_floor * 1e12}]] ps"
 
-proc endpoint_slack {name delay} {
-    set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 \
-        -to [get_pins [string map {[ \\[ ] \\]} $name]]]
-    if {[llength $ends] == 0} { return 1.0 }
-    return [[lindex $ends 0] slack]
-}
-
 # Cells of a path from its endpoint back (a path lists its pins from the
 # endpoint); the cell with a clock pin that launches it is included when
 # asked. A swap rebuilds the timing graph, so
@@ -359,54 +280,14 @@ puts "ECO: $sped cells swapped to SLVT for setup, [llength $ends] setup misses l
 # ----------------------------------------------------------------------------
 # Return inputs: delay cells that drive long wires
 # ----------------------------------------------------------------------------
-# Hold repair at the tree stage puts HB4xp67 delay cells on the return
-# inputs, which run from the west pins to the pass-through register at
-# mid-width. Sized on estimated wire, some drive the long part of that
-# wire, and at SS they then add up to 235 ps and 300 ps of slew (run C4),
-# which the two-instance check at SS pays for. Each delay cell on a return
-# input path whose output slew at SS passes 100 ps goes to its SLVT twin,
-# or else its LVT twin, where the endpoint keeps its hold margin at FF and
-# hold elsewhere stays above the floor; the worst output slew first.
+# The tree stage swaps the delay cells whose output slew it estimates over
+# TMC_RETURN_SLEW_SS; this step takes those that extraction shows over
+# 100 ps.
 set out [open $report a]
-set delay_cells [dict create]
-foreach port [get_ports ref_in_*] {
-    foreach end [find_timing_paths -from $port -path_delay max -endpoint_path_count 1] {
-        set endpoint [get_full_name [$end pin]]
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            if {![string match HB* [get_property $cell ref_name]]} continue
-            set slew [get_property $pin slew_max]
-            if {$slew > 100.0} {
-                dict set delay_cells [get_full_name $cell] [list [sta::sta_to_db_inst $cell] $endpoint $slew]
-            }
-        }
-    }
-}
-puts $out "return inputs: [dict size $delay_cells] delay cells with more than 100 ps of output slew at SS"
-set faster 0
-foreach entry [lsort -real -decreasing -index 2 [dict values $delay_cells]] {
-    lassign $entry inst endpoint slew
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
-    set twins [expr {$vt eq "R" ? {SL L} : {SL}}]
-    foreach twin_vt $twins {
-        set twin [$db findMaster ${base}_ASAP7_75t_$twin_vt]
-        if {$twin eq "NULL"} continue
-        $inst swapMaster $twin
-        if {[endpoint_slack $endpoint min] * 1e12 >= $hold_margin && [sta::worst_slack_cmd min] >= $hold_floor} {
-            lappend swapped [list [$inst getName] [$twin getName]]
-            incr faster
-            puts $out [format "  %s (%.1f ps) %s to %s, hold at %s %.1f ps" [$inst getName] $slew \
-                $master [$twin getName] $endpoint [expr {[endpoint_slack $endpoint min] * 1e12}]]
-            break
-        }
-        $inst swapMaster [$db findMaster $master]
-    }
-}
-puts $out "return inputs: $faster delay cells swapped to faster twins"
+set faster [return_delay_cells 100.0 $hold_margin $hold_floor $out]
 close $out
-puts "ECO: $faster delay cells on return inputs swapped to faster twins"
+lappend swapped {*}$faster
+puts "ECO: [llength $faster] delay cells on return inputs swapped to faster twins"
 
 # ----------------------------------------------------------------------------
 # Hold at FF by slower twins

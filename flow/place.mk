@@ -18,3 +18,10 @@ export KEEP_VARS = 1
 # all met by repair with estimated wire)
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
+
+# Repair also bounds the fanout of every signal net (flow/place_resize.tcl).
+# Repair buffers of run V6 drove up to 121 pins, which the router warned of
+# (DRT-0120), and in run V4 two of them, with 66 and 108 loads, missed the
+# slew limit once extracted and needed the routing ECO.
+export PRE_RESIZE_TCL = $(TMC_ROOT)/flow/place_resize.tcl
+export TMC_MAX_FANOUT = 32

@@ -13,6 +13,9 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M3 0.30
 
+# Repair after global routing keeps the fanout bound of placement
+set_max_fanout $::env(TMC_MAX_FANOUT) [current_design]
+
 
 # The tree builder puts a non-default rule on the root net of every gated
 # branch. Global routing counted up to 200 tracks of one such net in a
