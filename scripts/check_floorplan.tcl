@@ -67,12 +67,19 @@ proc utilization {block} {
     return [expr {$area / (double([$core dx]) * [$core dy])}]
 }
 
+# The core was sized at the RTL freeze of release 1.1 for its netlist at
+# TMC_UTILIZATION (run F1) and stays fixed, so that later releases drop
+# into the same place. A smaller netlist then starts below that figure.
+lassign $settings(TMC_CORE_SIZE) frozen_width frozen_height
+check core_size [expr {abs([um [$core dx]] - $frozen_width) < 0.001 && abs([um [$core dy]] - $frozen_height) < 0.001}] \
+    [format "%.3f x %.3f um (frozen %.3f x %.3f um)" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_path
 set start [utilization [[$floorplan_db getChip] getBlock]]
 set target $settings(TMC_UTILIZATION)
-check utilization [expr {abs($start - $target) <= 0.005}] \
-    [format "%.1f%% at the floorplan without taps (target %.1f%%), %.1f%% placed" \
+check utilization [expr {$start <= $target + 0.005}] \
+    [format "%.1f%% at the floorplan without taps (at most %.1f%%, the frozen core's sizing), %.1f%% placed" \
         [expr {100 * $start}] [expr {100 * $target}] [expr {100 * [utilization $block]}]]
 
 # ----------------------------------------------------------------------------

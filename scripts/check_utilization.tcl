@@ -2,10 +2,20 @@
 # check_utilization.tcl  Starting utilization and outline shape
 # ============================================================================
 
-set target       0.53
-set tolerance    0.01
 set ratio_low    1.0
 set ratio_high   1.3
+
+# The core was sized at the RTL freeze of release 1.1 for its netlist at
+# 53% (run F1) and stays fixed, so a smaller netlist starts below that
+set settings [open flow/floorplan.mk]
+set text [read $settings]
+close $settings
+if {![regexp -line {^export TMC_UTILIZATION\s*=\s*(\S+)} $text -> target]
+    || ![regexp -line {^export TMC_CORE_SIZE\s*=\s*(\S+)\s+(\S+)} $text -> frozen_width frozen_height]} {
+    puts "check_utilization: TMC_UTILIZATION or TMC_CORE_SIZE not found in flow/floorplan.mk"
+    exit 1
+}
+set tolerance 0.01
 
 set results build/flow/results
 if {[info exists ::env(UTIL_ODB)]} {
@@ -58,8 +68,12 @@ puts [format "info  %-12s %d cells, %.1f um2" cells $cells $cell_area]
 puts [format "info  %-12s %d SRAMs, %.1f um2" srams $srams $sram_area]
 puts [format "info  %-12s %.3f x %.3f um, %.1f um2" core \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
-item utilization [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.2f%% (%.0f%% within %.0f point)" [expr {100 * $utilization}] \
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+item core_size [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+    [format "%.3f x %.3f um (frozen %.3f x %.3f um)" $core_width $core_height $frozen_width $frozen_height]
+item utilization [expr {$utilization <= $target + $tolerance}] \
+    [format "%.2f%% (at most %.0f%% within %.0f point, the frozen core's sizing)" [expr {100 * $utilization}] \
         [expr {100 * $target}] [expr {100 * $tolerance}]]
 item sram_count [expr {$srams == 8}] "$srams of 8"
 
@@ -77,7 +91,7 @@ item outline [expr {$ratio >= $ratio_low && $ratio <= $ratio_high}] \
 # Verdict
 # ----------------------------------------------------------------------------
 if {$failures} {
-    puts "check_utilization: FAIL, $failures of 3"
+    puts "check_utilization: FAIL, $failures of 4"
     exit 1
 }
 puts "check_utilization: PASS"
