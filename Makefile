@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 BUILD   := build/flow
 RESULTS := $(BUILD)/results

@@ -554,7 +554,8 @@ With ``x = X >> log2 s``, ``y = Y >> log2 s``, ``fx = X & (s - 1)`` and
 
 A ``gmc`` macroblock in a picture with ``gmc_points`` = 0 sets
 ``CMD_ERROR`` and is predicted as one point with zero trajectory.
-Positions need up to 40 bits before the shift. The warp has no sprite
+Positions need at most 40 bits before the shift, for every value of
+the MB word's fields and of the trajectory fields. The warp has no sprite
 buffer and no simplification: a warp that happens to be a translation is
 still computed by these formulas.
 

@@ -119,14 +119,15 @@ Six units exceed their estimates, for the reasons given below.
                                        lane tap, with its own mirror and clamp arithmetic. In GMC
                                        each lane gets its own sample position against the stored
                                        window, subtracted, saturated and clamped.
-   tmc_gmc_warp        5,112 (2.3x)    The warp arithmetic is 48 bits wide and has no array
-                                       multiplier. A microcoded unit forms the products by shift and
-                                       add, with a 48-bit adder and shifter, a 32-step divider and
-                                       thirteen 48-bit registers read through two 16-way
-                                       multiplexers. The position stepper keeps 48-bit row and lane
-                                       accumulators for x and y, and every position passes two
-                                       48-bit arithmetic shifts and a saturation before it is held
-                                       in one of eight lane registers.
+   tmc_gmc_warp        5,112 (2.3x)    The warp arithmetic has no array multiplier. A microcoded
+                                       unit forms the products by shift and add, with one adder and
+                                       shifter, a restoring divider and thirteen registers read
+                                       through two multiplexers. The position stepper keeps row and
+                                       lane accumulators for x and y, and every position passes two
+                                       arithmetic shifts and a saturation before it is held in one
+                                       of eight lane registers. The trial count is for a 48-bit
+                                       datapath, which has since been cut to the widths of the
+                                       table "GMC warp widths" below.
    tmc_ref_capture     1,464 (+59%)    Six staging FIFOs of three 64-bit words and the 265-bit
                                        pass-through register hold about 1,400 flip-flops before any
                                        control, and the slot table keeps counters and flags for 16
@@ -139,6 +140,60 @@ Six units exceed their estimates, for the reasons given below.
    tmc_resid_buf       221 (+28%)      Two 64-bit register stages with their addresses, one near
                                        the pins and one near the SRAMs (section 7.2).
    ==================  ==============  ==============================================================
+
+The GMC warp holds each quantity in the fewest bits that hold its largest
+value over every value of the fields that feed it, so that every result
+equals the exact result of the *Tawny-MC interface specification*, section
+5.5. The warp stays exact for every value of the MB word's fields and of
+the trajectory fields, whether or not the macroblock lies inside the
+picture. The command parser checks none of the input ranges below. A size
+beyond 2048 is outside the contract and the warp does not detect it.
+
+.. table:: Input ranges of the GMC warp
+
+   =================  ==========================  =============================================
+   Input              Range covered               Where it is stated
+   =================  ==========================  =============================================
+   du[i], dv[i]       -32768 to 32767             Whole GMC_POINT field (interface: -16384 to
+                                                  16383)
+   W, H               16 to 2048                  PICTURE word, interface section 3.1
+   gmc_accuracy       0 to 3                      Whole field
+   gmc_points         0 to 3                      Whole field, 0 is taken as 1
+   mb_x, mb_y         0 to 255                    Whole MB word field
+   =================  ==========================  =============================================
+
+The bounds follow from the formulas of section 5.5 of that specification,
+with d = 2^15 the bound on a trajectory value, W2 = 2^alpha < 2W and
+H3 = 2^beta / 2^min(alpha, beta). One of H3 and W3 is 1, so
+abs(D[t][0]) + abs(D[t][1]) < 2^25 + 2^20 for every warp. The stepper runs
+one lane and one row past each block, so a luma accumulator reaches pixel
+coordinate 16 x 256 = 4096 and a chroma accumulator 2048. The chroma term
+4 x 2048 (abs(D[t][0]) + abs(D[t][1])) sets the word. After the plane
+shift a delta is at most 16 + 8 d / 16 + 1 in 1/s units, because
+2^sh[0] = W2 H3 2^rho. The widths are listed below.
+
+.. table:: GMC warp widths
+
+   ===================================  =========  ===================================  =====
+   Quantity                             Register   Largest magnitude                    Bits
+   ===================================  =========  ===================================  =====
+   Luma offset O[0]                     0, 1       d 2^(sh[0] + log2 s - 1) = 2^29      30
+   Chroma offset O[1], partial sums     2, 3       16 W2 H3 d + 2^27 < 2^31             32
+   Delta D[t][u]                        4 to 7     2^25 + 2^15 + 2^7 < 2^26             27
+   rdiv numerator, partial sums         12         8 d (W + W2) <= 2^30                 32
+   Dividend (after abs and + W/2)       divider    2^30 + 2^10 < 2^31, unsigned         31
+   Quotient                             divider    8 d (1 + W2/W) + 1 < 2^20            31
+   ax, ay, bx, by                       8 to 11    16 W2 + 8 d W2/W + 1 < 2^20          40
+   Macroblock bases, row and lane       8 to 11,   2^31 + 2^13 (2^25 + 2^20) < 2^38.1   40
+   accumulators, ALU result             stepper
+   Position after the plane shift       stepper    2^18 + 2^13 (2^14 + 17) < 2^27.01    29
+   ===================================  =========  ===================================  =====
+
+The largest values met in the corner sweep are 280,395,798,570 for a
+chroma accumulator and 134,510,569 for a position after the plane shift,
+so one bit less on either would wrap. The division takes 31 steps, one for
+each dividend bit. A register narrower than the ALU word reads back sign
+extended.
 
 ``LANES`` stays at 8. The function list and the throughput target are
 stated at eight lanes, and the block-column order ties one lane to each

@@ -115,18 +115,31 @@ module tmc_apb_regs #(
         if (!rst_apb_n) begin
             ctrl_enable <= 1'b0;
             irq_enable <= 3'd0;
-            return_quiet <= QUIET_RESET;
             status_flags <= 3'd0;
         end else begin
             if (write_ctrl)
                 ctrl_enable <= apb_pwdata[0];
             if (write_irq)
                 irq_enable <= apb_pwdata[2:0];
-            if (write_quiet)
-                return_quiet <= apb_pwdata[15:0];
             // a set in the same cycle as a clear wins
             status_flags <= (status_flags & ~status_clear) | status_rise;
         end
+    end
+
+    wire quiet_write_clk;
+
+    tmc_clock_gate u_quiet_write_gate (
+        .clk         (clk_apb),
+        .enable      (write_quiet | ~rst_apb_n),
+        .test_enable (scan_en),
+        .gated_clk   (quiet_write_clk)
+    );
+
+    always @(posedge quiet_write_clk) begin
+        if (!rst_apb_n)
+            return_quiet <= QUIET_RESET;
+        else
+            return_quiet <= apb_pwdata[15:0];
     end
 
     wire snap_clk;
@@ -170,23 +183,39 @@ module tmc_apb_regs #(
         ({32{apb_paddr == ADDR_DROP_COUNT}}   & {snap_stale, snap_drop}) |
         ({32{apb_paddr == ADDR_MB_COUNT}}     & {16'd0, snap_mb});
 
-    always @(posedge clk_apb) begin
+    // Only a selected bus changes the response, so its register is clocked
+    // while apb_psel is high.
+    wire response_clk;
+
+    tmc_clock_gate u_response_gate (
+        .clk         (clk_apb),
+        .enable      (apb_psel | ~rst_apb_n),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
         if (!rst_apb_n) begin
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
-            apb_irq <= 1'b0;
         end else begin
             // Wait states only follow a reset release; the data is loaded
             // again in each of them so that the completing edge sees it.
             if (setup_phase | access_wait) begin
                 apb_prdata <= apb_pwrite ? 32'd0 : read_value;
                 apb_pslverr <= ~address_mapped;
-            end else if (access_phase) begin
+            end else begin
                 apb_prdata <= 32'd0;
                 apb_pslverr <= 1'b0;
             end
-            apb_irq <= |(status_flags & irq_enable);
         end
+    end
+
+    always @(posedge clk_apb) begin
+        if (!rst_apb_n)
+            apb_irq <= 1'b0;
+        else
+            apb_irq <= |(status_flags & irq_enable);
     end
 
     // zero wait states: ready is high whenever the register file is out of reset

@@ -528,24 +528,35 @@ module tmc_cmd_parser (
     // cbp stream
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cbp_valid <= 1'b0;
-            cbp_data <= 6'd0;
-        end else if (send_header) begin
+        else if (send_header)
             cbp_valid <= 1'b1;
-            cbp_data <= head[38:33];
-        end else if (cbp_ready) begin
+        else if (cbp_ready)
             cbp_valid <= 1'b0;
-        end
+    end
+
+    always @(posedge clk) begin
+        if (send_header)
+            cbp_data <= head[38:33];
     end
 
     // ------------------------------------------------------------------------
     // Error count
     // ------------------------------------------------------------------------
-    always @(posedge clk) begin
+    wire error_count_clk;
+
+    tmc_clock_gate u_error_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | (error & (cmd_error_count != 16'hffff))),
+        .test_enable (scan_en),
+        .gated_clk   (error_count_clk)
+    );
+
+    always @(posedge error_count_clk) begin
         if (!rst_n)
             cmd_error_count <= 16'd0;
-        else if (error && (cmd_error_count != 16'hffff))
+        else
             cmd_error_count <= cmd_error_count + 16'd1;
     end
 

@@ -783,9 +783,17 @@ module tmc_fetch_gen (
         end
     end
 
-    always @(posedge clk) begin
-        if (transfer && !gmc_mode)
-            slot_table[{req_data[43:42], walk_index}] <= req_data[41:40];
+    wire table_clk;
+
+    tmc_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (transfer & ~gmc_mode),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+    );
+
+    always @(posedge table_clk) begin
+        slot_table[{req_data[43:42], walk_index}] <= req_data[41:40];
     end
 
     // ------------------------------------------------------------------------

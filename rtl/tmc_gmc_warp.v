@@ -95,6 +95,15 @@ module tmc_gmc_warp (
     // op, cond, dst, a, b, amount, offset, negate, half-or, aux
     localparam UCODE_W = 35;
 
+    // Word widths, each set by the largest legal value of its quantity
+    localparam       WORD_W          = 40;
+    localparam       LUMA_OFFSET_W   = 30;
+    localparam       CHROMA_OFFSET_W = 32;
+    localparam       DELTA_W         = 27;
+    localparam       NUMERATOR_W     = 32;
+    localparam       SCALED_W        = 29;
+    localparam [5:0] DIVIDEND_W      = 6'd31;
+
     function [UCODE_W-1:0] ucode;
         input [6:0] pc;
         begin
@@ -336,12 +345,12 @@ module tmc_gmc_warp (
     end
 
     // points beyond the count read as zero
-    wire signed [47:0] du0 = (points != 2'd0) ? {{32{du[15]}}, du[15:0]} : 48'sd0;
-    wire signed [47:0] dv0 = (points != 2'd0) ? {{32{dv[15]}}, dv[15:0]} : 48'sd0;
-    wire signed [47:0] du1 = points[1] ? {{32{du[31]}}, du[31:16]} : 48'sd0;
-    wire signed [47:0] dv1 = points[1] ? {{32{dv[31]}}, dv[31:16]} : 48'sd0;
-    wire signed [47:0] du2 = (points == 2'd3) ? {{32{du[47]}}, du[47:32]} : 48'sd0;
-    wire signed [47:0] dv2 = (points == 2'd3) ? {{32{dv[47]}}, dv[47:32]} : 48'sd0;
+    wire [WORD_W-1:0] du0 = (points != 2'd0) ? {{(WORD_W-16){du[15]}}, du[15:0]} : {WORD_W{1'b0}};
+    wire [WORD_W-1:0] dv0 = (points != 2'd0) ? {{(WORD_W-16){dv[15]}}, dv[15:0]} : {WORD_W{1'b0}};
+    wire [WORD_W-1:0] du1 = points[1] ? {{(WORD_W-16){du[31]}}, du[31:16]} : {WORD_W{1'b0}};
+    wire [WORD_W-1:0] dv1 = points[1] ? {{(WORD_W-16){dv[31]}}, dv[31:16]} : {WORD_W{1'b0}};
+    wire [WORD_W-1:0] du2 = (points == 2'd3) ? {{(WORD_W-16){du[47]}}, du[47:32]} : {WORD_W{1'b0}};
+    wire [WORD_W-1:0] dv2 = (points == 2'd3) ? {{(WORD_W-16){dv[47]}}, dv[47:32]} : {WORD_W{1'b0}};
 
     // ------------------------------------------------------------------------
     // Microcode engine
@@ -354,11 +363,23 @@ module tmc_gmc_warp (
     reg  [11:0] segment_flags;
 
     // The word is registered, so a step starts one cycle after its pc is
-    // set, when the word is fresh.
+    // set, when the word is fresh. It also loads at each start and during
+    // reset, so that no stale word from power-up is ever executed.
     reg  [UCODE_W-1:0] word;
     reg  [6:0]         word_pc;
 
-    always @(posedge clk) begin
+    wire start_setup;
+    wire start_mb;
+    wire word_clk;
+
+    tmc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (running | start_setup | start_mb | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
         word    <= ucode(pc);
         word_pc <= pc;
     end
@@ -376,9 +397,9 @@ module tmc_gmc_warp (
     wire       u_half   = word[4];
     wire [3:0] u_aux    = word[3:0];
 
-    wire [47:0] regs [0:15];
-    reg  [7:0]  mb_x;
-    reg  [7:0]  mb_y;
+    wire [WORD_W-1:0] regs [0:12];
+    reg  [7:0]        mb_x;
+    reg  [7:0]        mb_y;
 
     reg cond_true;
 
@@ -430,12 +451,12 @@ module tmc_gmc_warp (
                         ((u_op == OP_MUL) ? {1'b0, iteration} : 5'd0);
 
     // divider
-    reg  [31:0] quotient;
-    reg  [11:0] remainder;
-    reg  [5:0]  divide_count;
-    reg         dividing;
+    reg  [DIVIDEND_W-1:0] quotient;
+    reg  [11:0]           remainder;
+    reg  [5:0]            divide_count;
+    reg                   dividing;
 
-    reg [47:0] source_b;
+    reg [WORD_W-1:0] source_b;
 
     always @(*) begin
         case (u_b)
@@ -445,18 +466,43 @@ module tmc_gmc_warp (
             B_DV1:   source_b = dv1;
             B_DU2:   source_b = du2;
             B_DV2:   source_b = dv2;
-            B_ONE:   source_b = 48'd1;
-            B_C19:   source_b = 48'd19;
-            B_C9:    source_b = 48'd9;
-            B_QUO:   source_b = {16'd0, quotient};
-            B_WHALF: source_b = {37'd0, width[11:1]};
-            B_HHALF: source_b = {37'd0, height[11:1]};
-            B_ZERO:  source_b = 48'd0;
-            default: source_b = regs[u_b[3:0]];
+            B_ONE:   source_b = 1;
+            B_C19:   source_b = 19;
+            B_C9:    source_b = 9;
+            B_QUO:   source_b = {{(WORD_W-DIVIDEND_W){1'b0}}, quotient};
+            B_WHALF: source_b = {{(WORD_W-11){1'b0}}, width[11:1]};
+            B_HHALF: source_b = {{(WORD_W-11){1'b0}}, height[11:1]};
+            5'd4:    source_b = regs[4];
+            5'd5:    source_b = regs[5];
+            5'd6:    source_b = regs[6];
+            5'd7:    source_b = regs[7];
+            5'd8:    source_b = regs[8];
+            5'd9:    source_b = regs[9];
+            5'd10:   source_b = regs[10];
+            5'd11:   source_b = regs[11];
+            5'd12:   source_b = regs[12];
+            default: source_b = {WORD_W{1'b0}};
         endcase
     end
 
-    wire [47:0] source_a = u_a[4] ? 48'd0 : regs[u_a[3:0]];
+    // The microcode reads offsets and temporaries on port a and deltas and
+    // temporaries on port b, so each port decodes only those registers.
+    reg [WORD_W-1:0] source_a;
+
+    always @(*) begin
+        case (u_a)
+            5'd0:    source_a = regs[0];
+            5'd1:    source_a = regs[1];
+            5'd2:    source_a = regs[2];
+            5'd3:    source_a = regs[3];
+            5'd8:    source_a = regs[8];
+            5'd9:    source_a = regs[9];
+            5'd10:   source_a = regs[10];
+            5'd11:   source_a = regs[11];
+            5'd12:   source_a = regs[12];
+            default: source_a = {WORD_W{1'b0}};
+        endcase
+    end
 
     reg negate_in;
 
@@ -464,26 +510,31 @@ module tmc_gmc_warp (
         case (u_negate)
             N_SUB:   negate_in = 1'b1;
             N_SIGN:  negate_in = sign_flag;
-            N_ABS:   negate_in = source_b[47];
+            N_ABS:   negate_in = source_b[WORD_W-1];
             default: negate_in = 1'b0;
         endcase
     end
 
     // operand, shift and add stages
-    reg  [47:0] operand_a;
-    reg  [47:0] operand_b;
-    reg  [4:0]  operand_amount;
-    reg         operand_negate;
-    reg         operand_half;
-    reg  [47:0] shifted;
-    reg         shifted_negate;
+    reg  [WORD_W-1:0] operand_a;
+    reg  [WORD_W-1:0] operand_b;
+    reg  [4:0]        operand_amount;
+    reg               operand_negate;
+    reg               operand_half;
+    reg  [WORD_W-1:0] shifted;
+    reg               shifted_negate;
 
-    wire [47:0] shift_left = operand_b << operand_amount;
-    wire [47:0] half_or    = {shift_left[47], shift_left[47:1]} | {47'd0, shift_left[0]};
-    wire [47:0] alu_result = operand_a + (shifted ^ {48{shifted_negate}}) + {47'd0, shifted_negate};
+    wire [WORD_W-1:0] shift_left = operand_b << operand_amount;
+    wire [WORD_W-1:0] half_or    = {shift_left[WORD_W-1], shift_left[WORD_W-1:1]} | {{(WORD_W-1){1'b0}}, shift_left[0]};
 
-    wire start_setup = (derive_step == 3'd2);
-    wire start_mb;
+    // The ALU adder also forms the stepper's x sum. The microcode never runs
+    // while the stepper does, so running selects the operands.
+    wire [WORD_W-1:0] adder_a;
+    wire [WORD_W-1:0] adder_b;
+    wire              adder_carry;
+    wire [WORD_W-1:0] alu_result = adder_a + adder_b + {{(WORD_W-1){1'b0}}, adder_carry};
+
+    assign start_setup = (derive_step == 3'd2);
 
     wire issue_cycle = running & (phase == 2'd0) & ~dividing & word_fresh;
     wire do_issue    = issue_cycle & cond_true &
@@ -498,8 +549,6 @@ module tmc_gmc_warp (
             iteration     <= 4'd0;
             dividing      <= 1'b0;
             divide_count  <= 6'd0;
-            sign_flag     <= 1'b0;
-            segment_flags <= 12'd0;
         end else if (start_setup || start_mb) begin
             running   <= 1'b1;
             pc        <= start_setup ? PC_SETUP : PC_MB;
@@ -523,11 +572,9 @@ module tmc_gmc_warp (
                             pc <= pc + 7'd1;
                         end else if (u_op == OP_DIV) begin
                             dividing     <= 1'b1;
-                            divide_count <= 6'd32;
+                            divide_count <= DIVIDEND_W;
                         end else if (do_issue) begin
                             phase <= 2'd1;
-                            if (u_negate == N_ABS)
-                                sign_flag <= source_b[47];
                         end else begin
                             iteration <= iteration + 4'd1;
                             if (last_iteration) begin
@@ -544,8 +591,6 @@ module tmc_gmc_warp (
                     end
                     default: begin
                         phase <= 2'd0;
-                        if (u_op == OP_TEST)
-                            segment_flags[u_aux] <= alu_result[47];
                         if (u_op == OP_MUL && !last_iteration) begin
                             iteration <= iteration + 4'd1;
                         end else begin
@@ -558,46 +603,87 @@ module tmc_gmc_warp (
         end
     end
 
+    // sign of the last absolute value and the segment size tests, written
+    // by the setup before any step or macroblock reads them
     always @(posedge clk) begin
-        if (do_issue) begin
-            operand_a      <= source_a;
-            operand_b      <= source_b;
-            operand_amount <= amount;
-            operand_negate <= negate_in;
-            operand_half   <= u_half;
-        end
+        if (do_issue && u_negate == N_ABS)
+            sign_flag <= source_b[WORD_W-1];
+        if (running && phase == 2'd3 && u_op == OP_TEST)
+            segment_flags[u_aux] <= alu_result[WORD_W-1];
+    end
+
+    wire operand_clk;
+    wire shifted_clk;
+
+    tmc_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (do_issue),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    tmc_clock_gate u_shifted_gate (
+        .clk         (clk),
+        .enable      (running & (phase == 2'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (shifted_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        operand_a      <= source_a;
+        operand_b      <= source_b;
+        operand_amount <= amount;
+        operand_negate <= negate_in;
+        operand_half   <= u_half;
+    end
+
+    always @(posedge shifted_clk) begin
         shifted        <= operand_half ? half_or : shift_left;
         shifted_negate <= operand_negate;
     end
 
     // restoring divider on the magnitude in register 12
     // the remainder stays below the divisor, so twelve bits hold it
-    wire [12:0] divisor    = u_aux[0] ? {1'b0, height} : {1'b0, width};
-    wire [12:0] trial      = {remainder, quotient[31]};
-    wire        trial_fits = (trial >= divisor);
-    wire [11:0] trial_left = trial[11:0] - divisor[11:0];
+    wire [12:0] divisor     = u_aux[0] ? {1'b0, height} : {1'b0, width};
+    wire [12:0] trial       = {remainder, quotient[DIVIDEND_W-1]};
+    wire        trial_fits  = (trial >= divisor);
+    wire [11:0] trial_left  = trial[11:0] - divisor[11:0];
+    wire        divide_load = issue_cycle & (u_op == OP_DIV) & cond_true;
 
-    always @(posedge clk) begin
-        if (issue_cycle && u_op == OP_DIV && cond_true) begin
-            quotient  <= regs[12][31:0];
+    wire divide_clk;
+
+    tmc_clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (divide_load | dividing),
+        .test_enable (scan_en),
+        .gated_clk   (divide_clk)
+    );
+
+    always @(posedge divide_clk) begin
+        if (divide_load) begin
+            quotient  <= regs[12][DIVIDEND_W-1:0];
             remainder <= 12'd0;
-        end else if (dividing) begin
+        end else begin
             remainder <= trial_fits ? trial_left : trial[11:0];
-            quotient  <= {quotient[30:0], trial_fits};
+            quotient  <= {quotient[DIVIDEND_W-2:0], trial_fits};
         end
     end
 
-    // register file, 13 entries; codes 13 to 15 are never addressed
+    // Register file. Each register holds only the bits of its widest legal
+    // value and reads back sign extended: luma offsets 0 and 1, chroma
+    // offsets and their temporaries 2 and 3, deltas 4 to 7, bases and
+    // temporaries 8 to 11 and the dividend 12.
     genvar r;
 
     generate
-        for (r = 13; r < 16; r = r + 1) begin : g_no_regs
-            assign regs[r] = 48'd0;
-        end
-
         for (r = 0; r < 13; r = r + 1) begin : g_regs
-            wire       reg_clk;
-            reg [47:0] value;
+            localparam HELD_W = (r < 2)  ? LUMA_OFFSET_W :
+                                (r < 4)  ? CHROMA_OFFSET_W :
+                                (r < 8)  ? DELTA_W :
+                                (r < 12) ? WORD_W : NUMERATOR_W;
+
+            wire              reg_clk;
+            reg  [HELD_W-1:0] value;
 
             tmc_clock_gate u_reg_gate (
                 .clk         (clk),
@@ -607,10 +693,14 @@ module tmc_gmc_warp (
             );
 
             always @(posedge reg_clk) begin
-                value <= alu_result;
+                value <= alu_result[HELD_W-1:0];
             end
 
-            assign regs[r] = value;
+            if (HELD_W < WORD_W) begin : g_extend
+                assign regs[r] = {{(WORD_W-HELD_W){value[HELD_W-1]}}, value};
+            end else begin : g_whole
+                assign regs[r] = value;
+            end
         end
     endgenerate
 
@@ -754,11 +844,18 @@ module tmc_gmc_warp (
         end
     end
 
-    always @(posedge clk) begin
-        if (mb_take) begin
-            mb_x <= gmc_mb_x;
-            mb_y <= gmc_mb_y;
-        end
+    wire mb_clk;
+
+    tmc_clock_gate u_mb_gate (
+        .clk         (clk),
+        .enable      (mb_take),
+        .test_enable (scan_en),
+        .gated_clk   (mb_clk)
+    );
+
+    always @(posedge mb_clk) begin
+        mb_x <= gmc_mb_x;
+        mb_y <= gmc_mb_y;
     end
 
     // ------------------------------------------------------------------------
@@ -766,24 +863,24 @@ module tmc_gmc_warp (
     // ------------------------------------------------------------------------
     // Row and lane numerators before the shift; lanes step by D[t][0] and
     // rows by D[t][1], chroma scaled by 4 with two or three points.
-    wire [1:0]  chroma_scale = (point_mode == 2'd1) ? 2'd0 : 2'd2;
-    wire [1:0]  delta_shift  = chroma_block ? chroma_scale : 2'd0;
-    wire [47:0] step_xx = regs[4] << delta_shift;
-    wire [47:0] step_xy = regs[5] << delta_shift;
-    wire [47:0] step_yx = regs[6] << delta_shift;
-    wire [47:0] step_yy = regs[7] << delta_shift;
-    wire [47:0] base_x  = chroma_block ? regs[10] : regs[8];
-    wire [47:0] base_y  = chroma_block ? regs[11] : regs[9];
+    wire [1:0]        chroma_scale = (point_mode == 2'd1) ? 2'd0 : 2'd2;
+    wire [1:0]        delta_shift  = chroma_block ? chroma_scale : 2'd0;
+    wire [WORD_W-1:0] step_xx      = regs[4] << delta_shift;
+    wire [WORD_W-1:0] step_xy      = regs[5] << delta_shift;
+    wire [WORD_W-1:0] step_yx      = regs[6] << delta_shift;
+    wire [WORD_W-1:0] step_yy      = regs[7] << delta_shift;
+    wire [WORD_W-1:0] base_x       = chroma_block ? regs[10] : regs[8];
+    wire [WORD_W-1:0] base_y       = chroma_block ? regs[11] : regs[9];
 
-    reg  [47:0] row_x;
-    reg  [47:0] row_y;
-    reg  [47:0] lane_x;
-    reg  [47:0] lane_y;
+    reg  [WORD_W-1:0] row_x;
+    reg  [WORD_W-1:0] row_y;
+    reg  [WORD_W-1:0] lane_x;
+    reg  [WORD_W-1:0] lane_y;
 
-    reg  [47:0] add_x_a;
-    reg  [47:0] add_x_b;
-    reg  [47:0] add_y_a;
-    reg  [47:0] add_y_b;
+    reg  [WORD_W-1:0] add_x_a;
+    reg  [WORD_W-1:0] add_x_b;
+    reg  [WORD_W-1:0] add_y_a;
+    reg  [WORD_W-1:0] add_y_b;
 
     always @(*) begin
         add_x_a = lane_x;
@@ -794,14 +891,14 @@ module tmc_gmc_warp (
             T_BLOCK_A: begin
                 add_x_a = base_x;
                 add_y_a = base_y;
-                add_x_b = (block[0] & ~chroma_block) ? step_xx << 3 : 48'd0;
-                add_y_b = (block[0] & ~chroma_block) ? step_yx << 3 : 48'd0;
+                add_x_b = (block[0] & ~chroma_block) ? step_xx << 3 : {WORD_W{1'b0}};
+                add_y_b = (block[0] & ~chroma_block) ? step_yx << 3 : {WORD_W{1'b0}};
             end
             T_BLOCK_B: begin
                 add_x_a = row_x;
                 add_y_a = row_y;
-                add_x_b = (block[1] & ~chroma_block) ? step_xy << 3 : 48'd0;
-                add_y_b = (block[1] & ~chroma_block) ? step_yy << 3 : 48'd0;
+                add_x_b = (block[1] & ~chroma_block) ? step_xy << 3 : {WORD_W{1'b0}};
+                add_y_b = (block[1] & ~chroma_block) ? step_yy << 3 : {WORD_W{1'b0}};
             end
             T_DRAIN: begin
                 add_x_a = row_x;
@@ -814,8 +911,12 @@ module tmc_gmc_warp (
         endcase
     end
 
-    wire [47:0] sum_x = add_x_a + add_x_b;
-    wire [47:0] sum_y = add_y_a + add_y_b;
+    assign adder_a     = running ? operand_a : add_x_a;
+    assign adder_b     = running ? (shifted ^ {WORD_W{shifted_negate}}) : add_x_b;
+    assign adder_carry = running & shifted_negate;
+
+    wire [WORD_W-1:0] sum_x = alu_result;
+    wire [WORD_W-1:0] sum_y = add_y_a + add_y_b;
 
     wire row_load  = (tstate == T_BLOCK_A) | (tstate == T_BLOCK_B) |
                      ((tstate == T_DRAIN) & (drain_count == 2'd0));
@@ -858,21 +959,40 @@ module tmc_gmc_warp (
     // ------------------------------------------------------------------------
     wire [4:0] plane_shift = chroma_block ? shift_chroma : shift_luma;
 
-    reg  [47:0] scaled_x;
-    reg  [47:0] scaled_y;
-    reg  [2:0]  scaled_lane;
-    reg         scaled_valid;
+    reg  [SCALED_W-1:0] scaled_x;
+    reg  [SCALED_W-1:0] scaled_y;
+    reg  [2:0]          scaled_lane;
+    reg                 scaled_valid;
+
+    wire [WORD_W-1:0] shifted_x = $signed(lane_x) >>> plane_shift;
+    wire [WORD_W-1:0] shifted_y = $signed(lane_y) >>> plane_shift;
+
+    // The bits above the scaled width only repeat its sign, because every
+    // position stays below 2^28 in 1/s units.
+    wire [2*(WORD_W-SCALED_W)-1:0] unused_shifted = {shifted_x[WORD_W-1:SCALED_W], shifted_y[WORD_W-1:SCALED_W]};
+
+    wire scaled_clk;
+
+    tmc_clock_gate u_scaled_gate (
+        .clk         (clk),
+        .enable      (tstate == T_LANES),
+        .test_enable (scan_en),
+        .gated_clk   (scaled_clk)
+    );
+
+    always @(posedge scaled_clk) begin
+        scaled_x    <= shifted_x[SCALED_W-1:0];
+        scaled_y    <= shifted_y[SCALED_W-1:0];
+        scaled_lane <= lane;
+    end
 
     always @(posedge clk) begin
-        scaled_x     <= $signed(lane_x) >>> plane_shift;
-        scaled_y     <= $signed(lane_y) >>> plane_shift;
-        scaled_lane  <= lane;
         scaled_valid <= (tstate == T_LANES);
     end
 
-    wire [47:0] whole_x = $signed(scaled_x) >>> log2s;
-    wire [47:0] whole_y = $signed(scaled_y) >>> log2s;
-    wire [3:0]  fraction_mask = ~(4'hf << log2s);
+    wire [SCALED_W-1:0] whole_x       = $signed(scaled_x) >>> log2s;
+    wire [SCALED_W-1:0] whole_y       = $signed(scaled_y) >>> log2s;
+    wire [3:0]          fraction_mask = ~(4'hf << log2s);
 
     // Positions saturate to -1 .. size - 1 of the plane, which leaves every
     // clamped sample and every window request unchanged.
@@ -880,12 +1000,12 @@ module tmc_gmc_warp (
     wire [11:0] plane_height_m1 = chroma_block ? {1'b0, height[11:1]} - 12'd1 : height - 12'd1;
 
     function [12:0] saturate;
-        input [47:0] value;
-        input [11:0] limit;
+        input [SCALED_W-1:0] value;
+        input [11:0]         limit;
         begin
-            if (value[47] && !(&value[46:0]))
+            if (value[SCALED_W-1] && !(&value[SCALED_W-2:0]))
                 saturate = 13'h1fff;
-            else if (!value[47] && ((|value[46:12]) || (value[11:0] > limit)))
+            else if (!value[SCALED_W-1] && ((|value[SCALED_W-2:12]) || (value[11:0] > limit)))
                 saturate = {1'b0, limit};
             else
                 saturate = value[12:0];
@@ -966,13 +1086,20 @@ module tmc_gmc_warp (
     reg  signed [12:0] low_y;
     reg         [4:0]  high_y;
 
-    always @(posedge clk) begin
-        if (tstate == T_SEG_PICK) begin
-            low_x  <= (first_x < last_x) ? first_x : last_x;
-            high_x <= (first_x < last_x) ? last_x[4:0] : first_x[4:0];
-            low_y  <= (first_y < last_y) ? first_y : last_y;
-            high_y <= (first_y < last_y) ? last_y[4:0] : first_y[4:0];
-        end
+    wire pick_clk;
+
+    tmc_clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (tstate == T_SEG_PICK),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        low_x  <= (first_x < last_x) ? first_x : last_x;
+        high_x <= (first_x < last_x) ? last_x[4:0] : first_x[4:0];
+        low_y  <= (first_y < last_y) ? first_y : last_y;
+        high_y <= (first_y < last_y) ? last_y[4:0] : first_y[4:0];
     end
 
     // window sizes are at most 20, so five bits of the difference suffice

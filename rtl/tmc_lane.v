@@ -109,17 +109,17 @@ module tmc_lane (
     reg [1:0]   h1_fy;
     reg [14:0]  h1_near;
     reg [11:0]  h1_far;
-    reg [8:0]   h1_bilinear;
     reg [7:0]   h1_left;
     reg [7:0]   h1_right;
 
-    // Inner and outer tap pairs as two carry-save sums, each one adder deep
-    wire [14:0] hor_near = 15'd20 * {7'd0, tap3} + 15'd20 * {7'd0, tap4}
-                           - 15'd6 * {7'd0, tap2} - 15'd6 * {7'd0, tap5};
-    wire [11:0] hor_far = 12'd3 * {4'd0, tap1} + 12'd3 * {4'd0, tap6}
-                          - {4'd0, tap0} - {4'd0, tap7};
-    wire [8:0]  hor_inner = {1'b0, tap3} + {1'b0, tap4};
-    wire [8:0]  hor_bilinear = in_fx[0] ? hor_inner : {tap3, 1'b0};
+    // Tap pairs, 20 and -6 on the inner two and 3 and -1 on the outer two
+    wire [8:0]  hor_pair0 = {1'b0, tap3} + {1'b0, tap4};
+    wire [8:0]  hor_pair1 = {1'b0, tap2} + {1'b0, tap5};
+    wire [8:0]  hor_pair2 = {1'b0, tap1} + {1'b0, tap6};
+    wire [8:0]  hor_pair3 = {1'b0, tap0} + {1'b0, tap7};
+    wire [14:0] hor_near = {2'b00, hor_pair0, 4'b0000} + {4'b0000, hor_pair0, 2'b00}
+                           - {4'b0000, hor_pair1, 2'b00} - {5'b00000, hor_pair1, 1'b0};
+    wire [11:0] hor_far = {2'b00, hor_pair2, 1'b0} + {3'b000, hor_pair2} - {3'b000, hor_pair3};
 
     wire h1_clk;
 
@@ -147,7 +147,6 @@ module tmc_lane (
         h1_fy <= in_fy;
         h1_near <= hor_near;
         h1_far <= hor_far;
-        h1_bilinear <= hor_bilinear;
         h1_left <= tap3;
         h1_right <= tap4;
     end
@@ -163,7 +162,6 @@ module tmc_lane (
     reg [1:0]   h2_fx;
     reg [1:0]   h2_fy;
     reg [9:0]   h2_scaled;
-    reg [8:0]   h2_bilinear;
     reg [7:0]   h2_left;
     reg [7:0]   h2_right;
 
@@ -195,7 +193,6 @@ module tmc_lane (
         h2_fx <= h1_fx;
         h2_fy <= h1_fy;
         h2_scaled <= hor_sum[14:5];
-        h2_bilinear <= h1_bilinear;
         h2_left <= h1_left;
         h2_right <= h1_right;
     end
@@ -203,15 +200,16 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     // Horizontal stage 3: quarter-sample average into the delay lines
     // ------------------------------------------------------------------------
+    // One adder gives the bilinear pair sum and the quarter-sample average
     wire [7:0] hor_half = h2_scaled[9] ? 8'd0 : (h2_scaled[8] ? 8'd255 : h2_scaled[7:0]);
-    wire [7:0] hor_nearest = h2_fx[1] ? h2_right : h2_left;
-    wire [8:0] hor_average = {1'b0, hor_nearest} + {1'b0, hor_half} + {8'd0, ~h2_rc};
-    wire       unused_hor_average = hor_average[0];
+    wire [7:0] hor_first = (h2_qpel & h2_fx[1]) ? h2_right : h2_left;
+    wire [7:0] hor_second = h2_qpel ? hor_half : (h2_fx[0] ? h2_right : h2_left);
+    wire [8:0] hor_average = {1'b0, hor_first} + {1'b0, hor_second} + {8'd0, h2_qpel & ~h2_rc};
     reg  [8:0] hor_result;
 
     always @(*) begin
         if (!h2_qpel) begin
-            hor_result = h2_bilinear;
+            hor_result = hor_average;
         end else begin
             case (h2_fx)
                 2'd0:    hor_result = {1'b0, h2_left};
@@ -302,10 +300,13 @@ module tmc_lane (
     wire [7:0] d6 = dl_pred ? line1[6][7:0] : line0[6][7:0];
     wire [7:0] d7 = dl_pred ? line1[7][7:0] : line0[7][7:0];
 
-    wire [14:0] ver_near = 15'd20 * {7'd0, d4} + 15'd20 * {7'd0, d3}
-                           - 15'd6 * {7'd0, d5} - 15'd6 * {7'd0, d2[7:0]};
-    wire [11:0] ver_far = 12'd3 * {4'd0, d6} + 12'd3 * {4'd0, d1[7:0]}
-                          - {4'd0, d7} - {4'd0, d0[7:0]};
+    wire [8:0]  ver_pair0 = {1'b0, d3} + {1'b0, d4};
+    wire [8:0]  ver_pair1 = {1'b0, d2[7:0]} + {1'b0, d5};
+    wire [8:0]  ver_pair2 = {1'b0, d1[7:0]} + {1'b0, d6};
+    wire [8:0]  ver_pair3 = {1'b0, d0[7:0]} + {1'b0, d7};
+    wire [14:0] ver_near = {2'b00, ver_pair0, 4'b0000} + {4'b0000, ver_pair0, 2'b00}
+                           - {4'b0000, ver_pair1, 2'b00} - {5'b00000, ver_pair1, 1'b0};
+    wire [11:0] ver_far = {2'b00, ver_pair2, 1'b0} + {3'b000, ver_pair2} - {3'b000, ver_pair3};
 
     // Half-pel rows: d1 or d2 is row y, d0 row y + 1 of the same field
     wire [8:0]  ver_upper = dl_field_alt ? d2 : d1;
@@ -317,9 +318,7 @@ module tmc_lane (
     reg [1:0]   v1_fy;
     reg [14:0]  v1_near;
     reg [11:0]  v1_far;
-    reg [9:0]   v1_bilinear;
-    reg [7:0]   v1_upper;
-    reg [7:0]   v1_lower;
+    reg [7:0]   v1_nearest;
 
     wire v1_clk;
 
@@ -338,15 +337,15 @@ module tmc_lane (
         end
     end
 
+    // A half-pel sum b enters the 8-tap sum as 8 b - 7 rc, so its rounding
+    // and shift by 5 give (b + 2 - rc) / 4 and the clip passes it unchanged.
     always @(posedge v1_clk) begin
         v1_qpel <= dl_qpel;
         v1_rc <= dl_rc;
         v1_fy <= dl_fy;
-        v1_near <= ver_near;
-        v1_far <= ver_far;
-        v1_bilinear <= ver_bilinear;
-        v1_upper <= d4;
-        v1_lower <= d3;
+        v1_near <= dl_qpel ? ver_near : {2'b00, ver_bilinear, 3'b000};
+        v1_far <= dl_qpel ? ver_far : {{9{dl_rc}}, 3'b001 & {3{dl_rc}}};
+        v1_nearest <= dl_fy[1] ? d3 : d4;
     end
 
     // ------------------------------------------------------------------------
@@ -354,15 +353,12 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     wire [14:0] ver_sum = v1_near + {{3{v1_far[11]}}, v1_far} + 15'd16 - {14'd0, v1_rc};
     wire [4:0]  unused_ver_fraction = ver_sum[4:0];
-    wire [9:0]  ver_rounded = v1_bilinear + 10'd2 - {9'd0, v1_rc};
-    wire [1:0]  unused_ver_rounded = ver_rounded[1:0];
 
     reg         v2_qpel;
     reg         v2_rc;
     reg [1:0]   v2_fy;
     reg [9:0]   v2_scaled;
-    reg [7:0]   v2_upper;
-    reg [7:0]   v2_lower;
+    reg [7:0]   v2_nearest;
 
     wire v2_clk;
 
@@ -373,22 +369,19 @@ module tmc_lane (
         .gated_clk   (v2_clk)
     );
 
-    // The half-pel result travels in the scaled register
     always @(posedge v2_clk) begin
         v2_qpel <= v1_qpel;
         v2_rc <= v1_rc;
         v2_fy <= v1_fy;
-        v2_scaled <= v1_qpel ? ver_sum[14:5] : {2'b00, ver_rounded[9:2]};
-        v2_upper <= v1_upper;
-        v2_lower <= v1_lower;
+        v2_scaled <= ver_sum[14:5];
+        v2_nearest <= v1_nearest;
     end
 
     // ------------------------------------------------------------------------
     // Vertical stage 3: quarter-sample average
     // ------------------------------------------------------------------------
     wire [7:0] ver_half = v2_scaled[9] ? 8'd0 : (v2_scaled[8] ? 8'd255 : v2_scaled[7:0]);
-    wire [7:0] ver_nearest = v2_fy[1] ? v2_lower : v2_upper;
-    wire [8:0] ver_average = {1'b0, ver_nearest} + {1'b0, ver_half} + {8'd0, ~v2_rc};
+    wire [8:0] ver_average = {1'b0, v2_nearest} + {1'b0, ver_half} + {8'd0, ~v2_rc};
     wire       unused_ver_average = ver_average[0];
     reg  [7:0] ver_result;
 
@@ -397,7 +390,7 @@ module tmc_lane (
             ver_result = ver_half;
         end else begin
             case (v2_fy)
-                2'd0:    ver_result = v2_upper;
+                2'd0:    ver_result = v2_nearest;
                 2'd2:    ver_result = ver_half;
                 default: ver_result = ver_average[8:1];
             endcase
@@ -447,9 +440,13 @@ module tmc_lane (
     // ------------------------------------------------------------------------
     // GMC bilinear: horizontal differences
     // ------------------------------------------------------------------------
+    // The filter always runs at s = 16. A fraction f of a coarser grid
+    // becomes f * 16 / s, so the sum grows by (16 / s)^2 and the rounding
+    // term 128 - rc (16 / s)^2 leaves the result of a shift by 8 exact.
+    // Low two bits of log2 s, which lies in 1 .. 4, give 4 - log2 s modulo 4.
     reg        g0_valid;
     reg        g0_rc;
-    reg [2:0]  g0_log2s;
+    reg [1:0]  g0_scale;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -462,17 +459,19 @@ module tmc_lane (
     always @(posedge clk) begin
         if (in_emit) begin
             g0_rc <= in_rc;
-            g0_log2s <= in_log2s;
+            g0_scale <= 2'd0 - in_log2s[1:0];
         end
     end
 
+    wire       unused_log2s = in_log2s[2];
+
     reg        g1_valid;
     reg        g1_rc;
-    reg [2:0]  g1_log2s;
+    reg [1:0]  g1_scale;
     reg [3:0]  g1_fx;
     reg [3:0]  g1_fy;
-    reg [11:0] g1_a;
-    reg [11:0] g1_c;
+    reg [7:0]  g1_a;
+    reg [7:0]  g1_c;
     reg [8:0]  g1_top_step;
     reg [8:0]  g1_bottom_step;
 
@@ -495,38 +494,38 @@ module tmc_lane (
 
     always @(posedge g1_clk) begin
         g1_rc <= g0_rc;
-        g1_log2s <= g0_log2s;
-        g1_fx <= frac_x;
-        g1_fy <= frac_y;
-        g1_a <= {4'd0, gmc_a} << g0_log2s;
-        g1_c <= {4'd0, gmc_c} << g0_log2s;
+        g1_scale <= g0_scale;
+        g1_fx <= frac_x << g0_scale;
+        g1_fy <= frac_y << g0_scale;
+        g1_a <= gmc_a;
+        g1_c <= gmc_c;
         g1_top_step <= {1'b0, gmc_b} - {1'b0, gmc_a};
         g1_bottom_step <= {1'b0, gmc_d} - {1'b0, gmc_c};
     end
 
     // ------------------------------------------------------------------------
-    // GMC bilinear: horizontal weights, s A + fx (B - A)
+    // GMC bilinear: horizontal weights, 16 A + fx (B - A)
     // ------------------------------------------------------------------------
-    // Exact modulo 2^12, because s A + fx (B - A) lies in 0 .. 4080
+    // Exact modulo 2^12, because 16 A + fx (B - A) lies in 0 .. 4080
     wire [11:0] top_step = {{3{g1_top_step[8]}}, g1_top_step};
     wire [11:0] bottom_step = {{3{g1_bottom_step[8]}}, g1_bottom_step};
-    wire [11:0] top_weighted = g1_a
+    wire [11:0] top_weighted = {g1_a, 4'b0000}
                                + (g1_fx[0] ? top_step : 12'd0)
                                + (g1_fx[1] ? {top_step[10:0], 1'b0} : 12'd0)
                                + (g1_fx[2] ? {top_step[9:0], 2'b00} : 12'd0)
                                + (g1_fx[3] ? {top_step[8:0], 3'b000} : 12'd0);
-    wire [11:0] bottom_weighted = g1_c
+    wire [11:0] bottom_weighted = {g1_c, 4'b0000}
                                   + (g1_fx[0] ? bottom_step : 12'd0)
                                   + (g1_fx[1] ? {bottom_step[10:0], 1'b0} : 12'd0)
                                   + (g1_fx[2] ? {bottom_step[9:0], 2'b00} : 12'd0)
                                   + (g1_fx[3] ? {bottom_step[8:0], 3'b000} : 12'd0);
 
     reg        g2_valid;
-    reg [2:0]  g2_log2s;
+    reg        g2_rc;
+    reg [1:0]  g2_scale;
     reg [3:0]  g2_fy;
     reg [11:0] g2_top;
     reg [11:0] g2_bottom;
-    reg [7:0]  g2_round;
 
     wire g2_clk;
 
@@ -546,10 +545,10 @@ module tmc_lane (
     end
 
     always @(posedge g2_clk) begin
-        g2_log2s <= g1_log2s;
+        g2_rc <= g1_rc;
+        g2_scale <= g1_scale;
         g2_fy <= g1_fy;
         g2_top <= top_weighted;
-        g2_round <= ({7'd0, 1'b1} << ({g1_log2s, 1'b0} - 4'd1)) - {7'd0, g1_rc};
         g2_bottom <= bottom_weighted;
     end
 
@@ -557,10 +556,12 @@ module tmc_lane (
     // GMC bilinear: vertical difference
     // ------------------------------------------------------------------------
     reg        g3_valid;
-    reg [2:0]  g3_log2s;
     reg [3:0]  g3_fy;
     reg [15:0] g3_top;
     reg [12:0] g3_step;
+
+    // 128 - rc (16 / s)^2
+    wire [7:0] gmc_round = 8'd128 - ({7'd0, g2_rc} << {g2_scale, 1'b0});
 
     wire g3_clk;
 
@@ -579,29 +580,26 @@ module tmc_lane (
         end
     end
 
-    // s*s/2 - rc joins s times the upper row here, out of the final sum
-
     always @(posedge g3_clk) begin
-        g3_log2s <= g2_log2s;
         g3_fy <= g2_fy;
-        g3_top <= ({4'd0, g2_top} << g2_log2s) + {8'd0, g2_round};
+        g3_top <= {g2_top, 4'b0000} + {8'd0, gmc_round};
         g3_step <= {1'b0, g2_bottom} - {1'b0, g2_top};
     end
 
     // ------------------------------------------------------------------------
-    // GMC bilinear: vertical weight and rounding, s*s/2 - rc
+    // GMC bilinear: vertical weight and the shift by 8
     // ------------------------------------------------------------------------
-    // The weighted sum stays below 2^16, s*s*255 plus the rounding term
+    // The weighted sum stays below 2^16, 256 * 255 plus the rounding term
     wire [15:0] vert_step = {{3{g3_step[12]}}, g3_step};
     wire [15:0] gmc_sum = g3_top
                           + (g3_fy[0] ? vert_step : 16'd0)
                           + (g3_fy[1] ? {vert_step[14:0], 1'b0} : 16'd0)
                           + (g3_fy[2] ? {vert_step[13:0], 2'b00} : 16'd0)
                           + (g3_fy[3] ? {vert_step[12:0], 3'b000} : 16'd0);
+    wire [7:0]  unused_gmc_fraction = gmc_sum[7:0];
 
     reg        g4_valid;
-    reg [2:0]  g4_log2s;
-    reg [15:0] g4_sum;
+    reg [7:0]  gmc_result;
 
     wire g4_clk;
 
@@ -621,23 +619,8 @@ module tmc_lane (
     end
 
     always @(posedge g4_clk) begin
-        g4_log2s <= g3_log2s;
-        g4_sum <= gmc_sum;
+        gmc_result <= gmc_sum[15:8];
     end
-
-    // Shift by 2 log2 s
-    reg [7:0] gmc_result;
-
-    always @(*) begin
-        case (g4_log2s)
-            3'd1:    gmc_result = g4_sum[9:2];
-            3'd2:    gmc_result = g4_sum[11:4];
-            3'd3:    gmc_result = g4_sum[13:6];
-            default: gmc_result = g4_sum[15:8];
-        endcase
-    end
-
-    wire [1:0] unused_gmc_fraction = g4_sum[1:0];
 
     // ------------------------------------------------------------------------
     // Output sample

@@ -63,13 +63,6 @@ module tmc_recon (
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            resid_read_block <= prd_data[`TMC_PRD_BLOCK_HI:`TMC_PRD_BLOCK_LO];
-            resid_read_row <= prd_data[`TMC_PRD_ROW_HI:`TMC_PRD_ROW_LO];
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Bidirectional average
     // ------------------------------------------------------------------------
@@ -123,9 +116,12 @@ module tmc_recon (
         .gated_clk   (stage3_clk)
     );
 
+    // the residual read address loads with the first delay stage
     always @(posedge stage1_clk) begin
         stage1_data <= prediction;
         stage1_last <= accept_last;
+        resid_read_block <= prd_data[`TMC_PRD_BLOCK_HI:`TMC_PRD_BLOCK_LO];
+        resid_read_row <= prd_data[`TMC_PRD_ROW_HI:`TMC_PRD_ROW_LO];
     end
 
     always @(posedge stage2_clk) begin
@@ -255,16 +251,27 @@ module tmc_recon (
     // Macroblock completion
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             mb_done <= 1'b0;
-            mb_count <= 16'd0;
-        end else begin
+        else
             mb_done <= pix_taken & output_last;
-            // counted a cycle late, because pix_ready arrives late in the cycle
-            if (mb_done) begin
-                mb_count <= mb_count + 16'd1;
-            end
-        end
+    end
+
+    wire count_clk;
+
+    // counted a cycle late, because pix_ready arrives late in the cycle
+    tmc_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | mb_done),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (!rst_n)
+            mb_count <= 16'd0;
+        else
+            mb_count <= mb_count + 16'd1;
     end
 
     assign recon_idle = (occupancy == 3'd0) & ~resid_release;

@@ -85,15 +85,13 @@ module tmc_ref_capture (
     // ------------------------------------------------------------------------
     // Slot table
     // ------------------------------------------------------------------------
-    reg [15:0] busy;
-    reg [15:0] ready;
-    reg [15:0] broken;
-    reg [4:0]  remaining [0:15];
-    reg [15:0] split;
-    reg [15:0] bank_parity;
-    reg [15:0] row_odd;
-    reg [4:0]  offset [0:15];
-    reg [15:0] slot_written;
+    wire [4:0]  slot_remaining [0:15];
+    // chroma slots have one bank, so their parity is not read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] slot_parity;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0]  slot_offset [0:15];
+    reg  [15:0] slot_written;
 
     // ------------------------------------------------------------------------
     // Beat decode
@@ -107,17 +105,17 @@ module tmc_ref_capture (
 
     always @(*) begin
         for (s = 0; s < 16; s = s + 1) begin
-            slot_hit[s] = beat_mine & beat_slot_legal & (beat_slot == s[3:0]) & busy[s] & (remaining[s] != 5'd0);
+            slot_hit[s] = beat_mine & beat_slot_legal & (beat_slot == s[3:0]) & slot_busy[s] & (slot_remaining[s] != 5'd0);
         end
     end
 
     // Bank of the addressed slot's next row
     wire [5:0] bank_hit;
 
-    assign bank_hit[0] = |(slot_hit[3:0] & ~bank_parity[3:0]);
-    assign bank_hit[1] = |(slot_hit[3:0] & bank_parity[3:0]);
-    assign bank_hit[2] = |(slot_hit[11:8] & ~bank_parity[11:8]);
-    assign bank_hit[3] = |(slot_hit[11:8] & bank_parity[11:8]);
+    assign bank_hit[0] = |(slot_hit[3:0] & ~slot_parity[3:0]);
+    assign bank_hit[1] = |(slot_hit[3:0] & slot_parity[3:0]);
+    assign bank_hit[2] = |(slot_hit[11:8] & ~slot_parity[11:8]);
+    assign bank_hit[3] = |(slot_hit[11:8] & slot_parity[11:8]);
     assign bank_hit[4] = |slot_hit[7:4];
     assign bank_hit[5] = |slot_hit[15:12];
 
@@ -134,58 +132,95 @@ module tmc_ref_capture (
     // ------------------------------------------------------------------------
     // Slot table update
     // ------------------------------------------------------------------------
-    always @(posedge clk) begin
-        for (s = 0; s < 16; s = s + 1) begin
-            if (!rst_n) begin
-                busy[s] <= 1'b0;
-                ready[s] <= 1'b0;
-                broken[s] <= 1'b0;
-                remaining[s] <= 5'd0;
-            end else if (win_open_valid && open_slot == s[3:0]) begin
-                busy[s] <= 1'b1;
-                ready[s] <= 1'b0;
-                broken[s] <= 1'b0;
-                remaining[s] <= open_rows;
-            end else if (slot_release_valid && slot_release_slot == s[3:0]) begin
-                busy[s] <= 1'b0;
-                ready[s] <= 1'b0;
-                remaining[s] <= 5'd0;
-            end else begin
-                if (capture_enable && slot_hit[s]) begin
-                    remaining[s] <= remaining[s] - 5'd1;
+    // Each quarter of the table (the four slots of one direction and plane)
+    // is clocked only when one of its slots is opened, released, hit or
+    // written. The row count needs no reset because every read of it is
+    // qualified by busy, and an open always loads it.
+    genvar q;
+    genvar i;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_quarter
+            wire table_clk;
+            wire table_event = ~rst_n |
+                               (win_open_valid & (open_slot[3:2] == q)) |
+                               (slot_release_valid & (slot_release_slot[3:2] == q)) |
+                               (|slot_hit[4 * q +: 4]) |
+                               (|slot_written[4 * q +: 4]);
+
+            tmc_clock_gate u_table_gate (
+                .clk         (clk),
+                .enable      (table_event),
+                .test_enable (scan_en),
+                .gated_clk   (table_clk)
+            );
+
+            for (i = 0; i < 4; i = i + 1) begin : g_slot
+                localparam [3:0] SLOT = 4 * q + i;
+
+                reg       busy;
+                reg       ready;
+                reg       broken;
+                reg [4:0] remaining;
+                reg       split;
+                reg       bank_parity;
+                reg       row_odd;
+                reg [4:0] offset;
+
+                wire opened   = win_open_valid & (open_slot == SLOT);
+                wire released = slot_release_valid & (slot_release_slot == SLOT);
+                wire taken    = capture_enable & slot_hit[SLOT];
+
+                always @(posedge table_clk) begin
+                    if (!rst_n) begin
+                        busy <= 1'b0;
+                        ready <= 1'b0;
+                        broken <= 1'b0;
+                    end else if (opened) begin
+                        busy <= 1'b1;
+                        ready <= 1'b0;
+                        broken <= 1'b0;
+                    end else if (released) begin
+                        busy <= 1'b0;
+                        ready <= 1'b0;
+                    end else begin
+                        if (beat_dropped && slot_hit[SLOT]) begin
+                            broken <= 1'b1;
+                        end
+                        if (slot_written[SLOT] && !broken) begin
+                            ready <= 1'b1;
+                        end
+                    end
                 end
-                if (beat_dropped && slot_hit[s]) begin
-                    broken[s] <= 1'b1;
+
+                // row count and row position of the open window
+                always @(posedge table_clk) begin
+                    if (opened) begin
+                        remaining <= open_rows;
+                        split <= open_split;
+                        bank_parity <= open_split ? open_first_parity : open_parity;
+                        row_odd <= 1'b0;
+                        offset <= 5'd0;
+                    end else if (taken) begin
+                        remaining <= remaining - 5'd1;
+                        row_odd <= ~row_odd;
+                        if (split) begin
+                            bank_parity <= ~bank_parity;
+                        end
+                        if (!split || row_odd) begin
+                            offset <= offset + 5'd3;
+                        end
+                    end
                 end
-                if (slot_written[s] && !broken[s]) begin
-                    ready[s] <= 1'b1;
-                end
+
+                assign slot_busy[SLOT] = busy;
+                assign slot_ready[SLOT] = ready;
+                assign slot_remaining[SLOT] = remaining;
+                assign slot_parity[SLOT] = bank_parity;
+                assign slot_offset[SLOT] = offset;
             end
         end
-    end
-
-    // Row position of each open window
-    always @(posedge clk) begin
-        for (s = 0; s < 16; s = s + 1) begin
-            if (win_open_valid && open_slot == s[3:0]) begin
-                split[s] <= open_split;
-                bank_parity[s] <= open_split ? open_first_parity : open_parity;
-                row_odd[s] <= 1'b0;
-                offset[s] <= 5'd0;
-            end else if (capture_enable && slot_hit[s]) begin
-                row_odd[s] <= ~row_odd[s];
-                if (split[s]) begin
-                    bank_parity[s] <= ~bank_parity[s];
-                end
-                if (!split[s] || row_odd[s]) begin
-                    offset[s] <= offset[s] + 5'd3;
-                end
-            end
-        end
-    end
-
-    assign slot_busy = busy;
-    assign slot_ready = ready;
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Staging, three words for each bank
@@ -202,8 +237,8 @@ module tmc_ref_capture (
             localparam PLANE = (b >= 4);
 
             wire [3:0] hit_slot = {DIRECTION[0], PLANE[0], beat_slot[1:0]};
-            wire [4:0] hit_offset = offset[hit_slot];
-            wire       hit_final = (remaining[hit_slot] == 5'd1);
+            wire [4:0] hit_offset = slot_offset[hit_slot];
+            wire       hit_final = (slot_remaining[hit_slot] == 5'd1);
 
             reg [1:0]  count;
             reg [63:0] word0;
@@ -230,6 +265,8 @@ module tmc_ref_capture (
                 word0 <= pass_data[63:0];
                 word1 <= pass_data[127:64];
                 word2 <= pass_data[191:128];
+                last_row <= hit_final;
+                row_slot <= hit_slot;
             end
 
             wire [63:0] write_word = (count == 2'd3) ? word0 :
@@ -239,8 +276,6 @@ module tmc_ref_capture (
             always @(posedge clk) begin
                 if (load[b]) begin
                     address <= {beat_slot[1:0], hit_offset};
-                    last_row <= hit_final;
-                    row_slot <= hit_slot;
                 end else if (writing) begin
                     address <= address + 7'd1;
                 end
@@ -286,21 +321,40 @@ module tmc_ref_capture (
         end
     end
 
-    always @(posedge clk) begin
+    wire drop_count_clk;
+    wire stale_count_clk;
+
+    tmc_clock_gate u_drop_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | (dropped_q & (drop_count != 16'hFFFF))),
+        .test_enable (scan_en),
+        .gated_clk   (drop_count_clk)
+    );
+
+    tmc_clock_gate u_stale_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | (stale_q & (stale_count != 16'hFFFF))),
+        .test_enable (scan_en),
+        .gated_clk   (stale_count_clk)
+    );
+
+    always @(posedge drop_count_clk) begin
         if (!rst_n) begin
             drop_count <= 16'd0;
-            stale_count <= 16'd0;
         end else begin
-            if (dropped_q && drop_count != 16'hFFFF) begin
-                drop_count <= drop_count + 16'd1;
-            end
-            if (stale_q && stale_count != 16'hFFFF) begin
-                stale_count <= stale_count + 16'd1;
-            end
+            drop_count <= drop_count + 16'd1;
         end
     end
 
-    assign capture_idle = ~|busy & ~win_wen[0] & ~win_wen[1] & ~win_wen[2] & ~win_wen[3] & ~win_wen[4] & ~win_wen[5];
+    always @(posedge stale_count_clk) begin
+        if (!rst_n) begin
+            stale_count <= 16'd0;
+        end else begin
+            stale_count <= stale_count + 16'd1;
+        end
+    end
+
+    assign capture_idle = ~|slot_busy & ~win_wen[0] & ~win_wen[1] & ~win_wen[2] & ~win_wen[3] & ~win_wen[4] & ~win_wen[5];
 
 endmodule
 

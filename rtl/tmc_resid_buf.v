@@ -49,10 +49,17 @@ module tmc_resid_buf (
 
     assign cbp_ready = (queue_count != 3'd4);
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue[queue_tail] <= cbp_data;
-        end
+    wire queue_clk;
+
+    tmc_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_push),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        queue[queue_tail] <= cbp_data;
     end
 
     always @(posedge clk) begin
@@ -192,10 +199,16 @@ module tmc_resid_buf (
 
     always @(posedge input_clk) begin
         input_data <= res_data;
+        input_word <= fill_word;
+        input_address <= {fill_buffer, fill_block, fill_row};
+        input_last <= mb_filled;
     end
 
     always @(posedge write_clk) begin
         write_data <= input_data;
+        write_word <= input_word;
+        write_address <= input_address;
+        write_last <= input_last;
     end
 
     always @(posedge clk) begin
@@ -205,19 +218,6 @@ module tmc_resid_buf (
         end else begin
             input_valid <= word_taken;
             write_valid <= input_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (word_taken) begin
-            input_word <= fill_word;
-            input_address <= {fill_buffer, fill_block, fill_row};
-            input_last <= mb_filled;
-        end
-        if (input_valid) begin
-            write_word <= input_word;
-            write_address <= input_address;
-            write_last <= input_last;
         end
     end
 

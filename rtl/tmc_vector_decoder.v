@@ -579,7 +579,16 @@ module tmc_vector_decoder (
 
     integer entry;
 
-    always @(posedge clk) begin
+    wire pmv_clk;
+
+    tmc_clock_gate u_pmv_gate (
+        .clk         (clk),
+        .enable      (~rst_n | pmv_clear | pmv_write | pmv_copy),
+        .test_enable (scan_en),
+        .gated_clk   (pmv_clk)
+    );
+
+    always @(posedge pmv_clk) begin
         if (!rst_n || pmv_clear) begin
             for (entry = 0; entry < 8; entry = entry + 1)
                 pmv[entry] <= 14'd0;

@@ -22,6 +22,24 @@ name = "shift"
 sdc  = ["constraints/tawny_mc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Corner-case bench
+# ----------------------------------------------------------------------------
+# Cases of the area and power recovery that the locked runs do not reach,
+# built by model/gen_extra_cases.py
+[[extra_bench]]
+top      = "tawny_mc_extra_tb"
+files    = ["tb/tawny_mc_extra_tb.sv"]
+plusargs = ["+test=cr_right_edge",
+            "+test=gmc_out_of_picture",
+            "+test=gmc_widest",
+            "+test=gmc_widest_narrow",
+            "+test=gmc_widest_2048",
+            "+test=qpel_mirror_edges",
+            "+test=gmc_first_after_reset",
+            "+test=cr_right_edge +stalls +seed=7",
+            "+test=qpel_mirror_edges +stalls +seed=11"]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
