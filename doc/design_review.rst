@@ -12,7 +12,10 @@ fault that could be shown with a failing case is listed below with its
 severity, the fix now in the design or the reason for none, and the test
 or flow run that covers it. Rows 1 to 8 are the serious findings and rows
 9 to 22 the minor ones. Rows 23 to 25 are later cases found against the
-interface specification, held to the same standard.
+interface specification, held to the same standard. Rows 26 to 34 come
+from the review of the area and power recovery plan of release 1.2
+(*Tawny-MC unit-level description*, section 5), made before its RTL
+changed; row 26 is a fault of release 1.1 that the review found.
 
 The findings and their cover are given in the table below. The last column
 names the planned test, by the run names of the *Tawny-MC verification
@@ -159,4 +162,59 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | which then never sends the               |          | configuration arrives (interface           |                      |
    |     | configuration, and ``cmd_ready`` stays   |          | specification, section 2.1).               |                      |
    |     | low for ever.                            |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 26  | Release 1.1 adds the chroma component    | Serious  | The byte offset carries 8 bits from the    | cr_right_edge, with  |
+   |     | offset to the saturated byte offset in 7 |          | moment cc is added (s3_xoff and the tag    | and without stalls   |
+   |     | bits, so a Cr window far to the right of |          | stages), so it cannot wrap. Release 1.1    | (corner-case bench)  |
+   |     | the picture (offset +63, cc = 1) wraps   |          | failed the case with 16 errors in block 5; |                      |
+   |     | to -64 and every Cr select clamps low.   |          | release 1.2 passes it.                     |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 27  | Cutting the GMC datapath to 34 bits      | Serious  | The word is 40 bits and the position after | gmc_out_of_picture,  |
+   |     | relied on macroblocks lying inside the   |          | the plane shift 29 bits, so the warp stays | gmc_widest,          |
+   |     | picture, which neither the interface nor |          | exact for every value of the MB word's     | gmc_widest_narrow,   |
+   |     | the parser guarantees; an MB of (29,     |          | fields and of the trajectory fields (block | gmc_widest_2048      |
+   |     | 109) in a 16 x 2048 picture with three   |          | specification, section 2, tables of GMC    |                      |
+   |     | extreme points wraps.                    |          | warp widths).                              |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 28  | A synchronous reset behind a clock gate  | Serious  | Every gated group that keeps a synchronous | core_reset,          |
+   |     | acts only in a cycle whose enable is     |          | reset has the inverted reset in its gate   | apb_reset,           |
+   |     | high, so a core reset with no load       |          | enable.                                    | async_reset, four-   |
+   |     | pending would leave gated control state  |          |                                            | state reset          |
+   |     | (slot busy flags, remaining counts)      |          |                                            | simulation           |
+   |     | unchanged.                               |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 29  | The GMC warp's microcode word, gated by  | Serious  | The word's gate enable also holds while    | gmc_first_after_rese |
+   |     | running, is never loaded during reset,   |          | the core is in reset and at each start, so | t (corner-case       |
+   |     | so after power-up the first setup step   |          | the word matches its counter from the      | bench), gate-level   |
+   |     | can execute a stale word.                |          | first cycle.                               | runs from random     |
+   |     |                                          |          |                                            | starts               |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 30  | Sharing the GMC position arithmetic      | Minor    | Eight shared units compute one lane each a | gmc, workload        |
+   |     | between lanes makes a GMC job wait while |          | cycle, which keeps the saving of the       | (mb_cycles)          |
+   |     | its positions are computed: with two     |          | registers between difference and select;   |                      |
+   |     | shared units the gmc run took 2.2% more  |          | the gmc run takes 146,555 cycles against   |                      |
+   |     | cycles, and the plan had estimated 2     |          | 146,449 (0.07% more). No target covers     |                      |
+   |     | cycles a job.                            |          | GMC, and the workload's 186 cycles are     |                      |
+   |     |                                          |          | unchanged.                                 |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 31  | The plan cited a section of the block    | Minor    | The block specification, section 2, gives  | Document check       |
+   |     | specification for the GMC widths that    |          | the input ranges and the width of every    |                      |
+   |     | did not exist, and the range it relied   |          | quantity with its bound.                   |                      |
+   |     | on was written nowhere.                  |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 32  | The release 1.1 outline with about 10%   | Serious  | The core stays at the outline frozen for   | check-floorplan in   |
+   |     | fewer cells starts near 48% utilization, |          | release 1.1, sized for its netlist at 53%  | CI, check-           |
+   |     | and the floorplan check held the start   |          | (run F1). The floorplan and utilization    | utilization          |
+   |     | to 53% within half a point.              |          | checks hold the core to that size and the  |                      |
+   |     |                                          |          | starting utilization to at most 53%.       |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 33  | The plan's power items add up to about   | Minor    | Each item carries its estimate from run    | Sign-off power check |
+   |     | 2.2 to 2.3 mW against the 2.5 mW needed. |          | A1, and the release run measures the power | of the release run   |
+   |     |                                          |          | on the workload against 48.2 mW.           |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 34  | The plan described the crossbar as a     | Minor    | Section 5.1 of the unit-level description  | Placed timing at SS  |
+   |     | decoded AND-OR, while the design         |          | describes the built design. Tag stage 4 is |                      |
+   |     | registers each select's index decoded (8 |          | held to the 500 ps stage budget at         |                      |
+   |     | byte and 3 word bits) in tag stage 4,    |          | placement.                                 |                      |
+   |     | after the clamp.                         |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -170,103 +170,132 @@ workload, against 86,995 cells and 50.7 mW for release 1.1 (run V6). The
 starting figures by unit are in run A1. Of the 50.7 mW, 12.0 mW is the
 fixed allowance of the eight SRAMs and 9.5 mW the clock pins of the SRAMs
 themselves, so the changes below must find their 2.5 mW in the 29.2 mW of
-clock, register and logic power.
+clock, register and logic power. The plan was reviewed before the RTL
+changed, and its faults are rows 26 to 34 of the *Tawny-MC design review*.
+
+The flow's flat synthesis of the release 1.2 RTL gives 73,498 cells. The
+hierarchical counts of both releases are compared below (run F2).
+
+.. table:: Cells by unit, hierarchical synthesis
+
+   ======================  ============  ============  ==========  ==========
+   Unit                    Release 1.1   Release 1.2   Flops 1.1   Flops 1.2
+   ======================  ============  ============  ==========  ==========
+   lane (8 copies)         33,792        29,152        4,976       4,368
+   row fetch               25,600        19,446        4,156       3,854
+   GMC warp                11,508        8,535         1,786       1,491
+   other units             22,653        22,370        5,795       5,793
+   Total                   93,553        79,503        16,713      15,506
+   ======================  ============  ============  ==========  ==========
 
 5.1 Row fetch
 -------------
 
-The row fetch has 25,600 cells in the hierarchical count, lanes excluded.
-About 7,500 of them are the byte crossbar (16 selects of 8 bits, each one
-of 24 bytes), about 6,000 the GMC position arithmetic of the eight lanes,
-and about 1,950 the index arithmetic of the 16 selects.
-
 .. table:: Row fetch changes
 
-   =================================  ===================================  ============  ==================================
-   Change                             What goes                            Expected      Why function and throughput stay
-   =================================  ===================================  ============  ==================================
-   One alignment per row              16 mirror and clamp index units,     about 530     The base byte, the number of
-                                      128 position flip-flops              cells         low-clamped selects and the first
-                                                                                         high-clamped select are formed
-                                                                                         once in tag stage 3. Each select
-                                                                                         adds a constant and picks the low
-                                                                                         limit, the high limit or the
-                                                                                         aligned byte. Quarter-pel
-                                                                                         mirroring is a fixed permutation
-                                                                                         of selects 0 to 2 when c0 is 0,
-                                                                                         and of 12 to 15 when c0 + 8 is N.
-                                                                                         Compared with the old index
-                                                                                         function over every legal row.
-   Crossbar as decoded AND-OR         the indexed part-select of each      about 2,300   Same bytes for indices 0 to 23,
-                                      select                               cells         zero for 24 to 31, as before.
-   Job queue 8 -> 2 entries           426 flip-flops and the 8-way head    about 800     The fetch generator has its own
-                                      multiplexer                          cells         queue of 8 jobs ahead of it, so
-                                                                                         the queue was full in every run.
-                                                                                         With two entries the next job is
-                                                                                         at the head one cycle after a pop,
-                                                                                         and each job lasts at least 8 ops.
-   GMC positions serialized           seven of the eight copies of the     about 4,500   One unit computes sel_a, sel_b,
-                                      position difference, saturation      cells         row_a and row_c for one lane a
-                                      and clamp                                          cycle while the previous GMC job
-                                                                                         drains, with the same expressions.
-                                                                                         The workload holds no GMC job, and
-                                                                                         a GMC job may start up to 2 cycles
-                                                                                         later than before.
-   Stage gates on valid               clock edges of idle stage and tag    power         The enables of stages 1 to 3 were
-                                      registers                                          high whenever the pipeline was
-                                                                                         empty (86% of cycles open on the
-                                                                                         workload against 78% busy).
-   =================================  ===================================  ============  ==================================
+   =================================  ===================================  ==================================
+   Change                             What goes                            Why function and throughput stay
+   =================================  ===================================  ==================================
+   One alignment per row              16 mirror and clamp index units,     The base byte, the number of
+                                      128 position flip-flops              low-clamped selects and the first
+                                                                           high-clamped select are formed
+                                                                           once in tag stage 3. Each select
+                                                                           adds a constant and picks the low
+                                                                           limit, the high limit or the
+                                                                           aligned byte. Quarter-pel
+                                                                           mirroring is a fixed permutation
+                                                                           of selects 0 to 2 when c0 is 0,
+                                                                           and of 12 to 15 when c0 + 8 is N.
+                                                                           An exhaustive comparison with the
+                                                                           old index function over every
+                                                                           legal row found no difference.
+   Decoded crossbar                   the indexed part-select of each      Each select holds its index
+                                      select                               decoded in tag stage 4, 8 bits
+                                                                           for the byte of a word and 3 for
+                                                                           the word, and picks its byte by
+                                                                           AND-OR. Indices 24 to 31 give 0,
+                                                                           as before.
+   Decoded queue and table reads      indexed part-selects of the output   Same values, read by AND-OR of
+                                      queue head and both window-table     decoded pointers.
+                                      reads
+   Job queue 8 -> 2 entries           426 flip-flops and the 8-way head    The fetch generator has its own
+                                      multiplexer                          queue of 8 jobs ahead of it, so
+                                                                           the queue was full in every run.
+                                                                           With two entries the next job is
+                                                                           at the head one cycle after a pop,
+                                                                           and each job lasts at least 8 ops.
+   GMC positions in shared units      the saturation and clamp registers   Eight shared units compute sel_a,
+                                      between difference and select        sel_b, row_a and row_c of the
+                                                                           segment's lanes in two stages
+                                                                           while the previous GMC job drains,
+                                                                           with the same expressions. The
+                                                                           workload holds no GMC job. The
+                                                                           gmc run takes 146,555 cycles
+                                                                           against 146,449 (0.07% more), and
+                                                                           no target covers GMC (block
+                                                                           specification, section 5).
+   Stage gates on valid               clock edges of idle stage, tag and   Stages 2 and 3 load only when a
+                                      output tag registers                 valid op enters, the tag fields
+                                                                           while an op is in stages 0 to 4,
+                                                                           and the output tags' data bits
+                                                                           lose their reset, since only the
+                                                                           emit bit, which keeps it, is read
+                                                                           unqualified.
+   =================================  ===================================  ==================================
 
 The output queue stays at 8 entries: with 4 the workload took 213 cycles a
 macroblock against 186. The window table keeps its 16 entries, one for
-each slot number of the reference capture. Sharing the table's two read
-ports would save about 150 cells for a new arbitration hazard and is not
-done.
+each slot number of the reference capture. The byte offset of a window
+carries 8 bits once the chroma component offset is added, so that a Cr
+window far to the right of the picture no longer wraps (review row 26, a
+fault of release 1.1).
 
 5.2 GMC warp
 ------------
 
-The warp keeps its microcode, sequencer and stepper schedule, so every GMC
-job takes the same cycles, and narrows its datapath to what the standard's
-ranges need. The widths are derived in the *Tawny-MC block
-specification*, section 2.1.
+The warp keeps its microcode, sequencer and stepper schedule, and narrows
+its datapath to the widths derived in the *Tawny-MC block
+specification*, section 2, which hold every value of the MB word's fields
+and of the trajectory fields. The word is 40 bits against 48, the
+position after the plane shift 29 bits, the offsets and deltas 27 to 32
+bits, and the divider 31 bits and 31 steps, which shortens each setup by 4
+cycles. Each read port decodes only the registers that the microcode
+names, and the stepper's x sum uses the ALU adder, which is idle while the
+stepper runs. Clock gates replace the hold multiplexers of the operand,
+divider, window and macroblock registers and stop the microcode word and
+the positions while no GMC job runs; the word's gate also opens in reset,
+so the first setup after power-up reads a loaded word (review row 29).
+The sign flag and the segment flags are written before they are read and
+lose their reset.
 
-.. table:: GMC warp changes
+5.3 Lanes
+---------
 
-   =================================  ===================================  ============  ==================================
-   Change                             What goes                            Expected      Why function and throughput stay
-   =================================  ===================================  ============  ==================================
-   Datapath 48 -> 34 bits             14 bits of the 13 registers, the     about 2,300   No intermediate value exceeds 33
-                                      two 16-way read multiplexers, the    cells         bits and a sign for any legal
-                                      operand, shift and adder paths and                 warp, so every write of the
-                                      the four position accumulators                     34-bit datapath equals that of
-                                                                                         the 48-bit one.
-   Position after the shift, 27 bits  21 bits of the shifted position      about 300     The shifted position is at most
-                                      and its saturation                   cells         2^25.1 in magnitude.
-   Divider 32 -> 31 bits              one flip-flop and four setup         small         The dividend is below 2^31.
-                                      cycles a picture
-   Clock gates                        hold multiplexers of the operand,    about 200     Each gated group loads only under
-                                      divider, window and macroblock       cells, and    its own enable, as before.
-                                      registers; clock edges of the        0.6 mW
-                                      microcode word and the positions
-                                      while no GMC job runs
-   =================================  ===================================  ============  ==================================
+Each lane keeps its latency. The 8-tap sums are built from the four tap
+pair sums, which the bilinear path shares. One adder forms the horizontal
+bilinear sum and the quarter-pel average, and vertical half-pel rounding
+passes through the 8-tap adder, so three registers of 18, 10 and 16 bits
+go. The GMC bilinear filter always works at s = 16, with the fractions
+scaled by 16 / s and the rounding term by (16 / s)^2, which gives the same
+result for every accuracy and removes three barrel shifters and the
+log2s pipeline. This relies on log2s in 1 to 4 and fractions below s,
+which the warp guarantees.
 
-5.3 Clock gates in the other units
+5.4 Clock gates in the other units
 ----------------------------------
 
-On the workload, 2,471 of the 16,429 flip-flops of release 1.1 are clocked
-straight from the root, and their clock pins draw 3.2 mW. Register groups
-of the vector decoder, reference capture, fetch generator, residual buffer
-and command parser that load under an enable and change in fewer than one
-cycle in ten (the 112 stored vectors, the capture's offsets and remaining
-counts, the slot table and others, about 1.6 mW in all by run A1) go behind
-``tmc_clock_gate``. A gate also removes the hold multiplexer of every bit
-behind it. Registers of the clock-domain crossings keep their structure,
-and flip-flops keep their reset where section 4 asks for it.
+Register groups of the vector decoder, reference capture, fetch generator,
+residual buffer, command parser, reconstruction and APB registers that load
+under an enable and change in fewer than one cycle in ten go behind
+``tmc_clock_gate``: the 112 stored vectors, the reference capture's slot
+table in four quarters, the counters, the slot table of the fetch generator
+and others, about 570 flip-flops that run A1 found on the root clock. A
+group that keeps a synchronous reset has the inverted reset in its gate
+enable, so the reset acts in any cycle (review row 28). The crossing
+registers keep their structure, and the pass-through register stays on the
+root clock, because ``ref_out_data`` follows ``ref_in_data`` every cycle.
 
-5.4 Not changed
+5.5 Not changed
 ---------------
 
 The SRAMs draw their power from the clock pulses of their ports, which the
@@ -274,10 +303,9 @@ wrappers already gate with the enables. Each luma bank is read about 90
 times a quarter-pel macroblock, since each of the four blocks reads its 15
 rows for each direction. Reading only the words that a row needs would save
 at most one word in four on quarter-pel rows, about 0.5 mW, for a new
-assembly order in the row registers, and is not done. The lanes (10.5 mW)
-compute only on valid rows already.
+assembly order in the row registers, and is not done.
 
-5.5 Flow
+5.6 Flow
 --------
 
 The flow corrects at their own stages three things that release 1.1 left

@@ -76,3 +76,9 @@ check-liberty:
 # and FF; ABUT_SKEW sets the offset between the clock pins (ps)
 check-abutment:
 	$(VIEWS_STA) scripts/check_abutment.tcl
+
+# The pin map of the views against another release's LEF, OLD_LEF
+.PHONY: compare-pins
+compare-pins:
+	@[ -n "$(OLD_LEF)" ] || { echo "compare-pins: give OLD_LEF, the LEF of the release to compare with"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(OLD_LEF) $(VIEWS)/tawny_mc.lef
