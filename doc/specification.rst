@@ -71,6 +71,26 @@ The estimate, the planned size and the measured count are compared below.
    clock tree and hold repair
    ====================================  ==============  ========  ==================================
 
+Release 1.2 recovers area and power in the row fetch, the GMC warp and the
+lanes and gates more registers (*Tawny-MC unit-level description*, section
+5). Its goals are set in the project's sign-off configuration. The counts
+of both releases are compared below.
+
+.. table:: Size of releases 1.1 and 1.2
+
+   ====================================  ============  ============  ==========
+   Figure                                Release 1.1   Release 1.2   Goal
+   ====================================  ============  ============  ==========
+   Standard cells after synthesis        86,995        73,498        78,300
+   Cells, hierarchical synthesis         93,553        79,503
+   Flip-flops, hierarchical synthesis    16,713        15,506
+   ====================================  ============  ============  ==========
+
+The unit descriptions below are those of release 1.1. The row fetch's
+selectors, job queue and GMC positions, the GMC warp's widths and the lane
+filters have changed since, as section 5 of the unit-level description
+gives.
+
 The core consists of the units below. Their counts come from a
 hierarchical synthesis of the same RTL (Yosys and ABC at RVT SS, commit
 af160ed), because the flow's flat synthesis reports no units. That

@@ -40,6 +40,19 @@ plusargs = ["+test=cr_right_edge",
             "+test=qpel_mirror_edges +stalls +seed=11"]
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+# 10% fewer cells and 5% less power on the workload than release 1.1
+# (86,995 cells and 50.7 mW, run V6)
+[[goal]]
+figure = "synth_cells"
+max    = 78300
+
+[[goal]]
+figure = "power_mw"
+max    = 48.2
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
