@@ -174,6 +174,81 @@ proc balance_attach_inner {block port slew_limit max_distance} {
     return [list $moved [llength [dict get $tree inner]]]
 }
 
+# Latest register of a port's tree
+proc balance_latest {block port} {
+    set latest 0.0
+    foreach sink [dict get [balance_walk $block $port] sinks] {
+        set arrival [balance_arrival [lindex $sink 0]]
+        if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+# Registers within window of the latest move to an earlier leaf net of
+# their own domain; a round that gains nothing is undone
+proc balance_pull_late {block port window max_distance slew_limit rounds} {
+    set dbu [$block getDbUnitsPerMicron]
+    set pulled 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set before [balance_latest $block $port]
+        set tree   [balance_leaves $block $port]
+        set leaves [dict get $tree leaves]
+        set taken  [dict create]
+        set moves  {}
+        foreach sink [dict get [balance_walk $block $port] sinks] {
+            set iterm [lindex $sink 0]
+            set arrival [balance_arrival $iterm]
+            if {$arrival eq "" || $arrival < $before - $window} continue
+            if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
+            set old [$iterm getNet]
+            set domain [net_domain $old]
+            if {![dict exists $leaves $domain]} continue
+            lassign [$iterm getAvgXY] found x0 y0
+            set best ""
+            set best_arrival 1e30
+            dict for {net_name leaf} [dict get $leaves $domain] {
+                lassign $leaf net median slew
+                if {$net_name eq [$old getName] || $slew > $slew_limit} continue
+                if {$median > $arrival - 15.0} continue
+                if {[dict exists $taken $net_name] && [dict get $taken $net_name] >= 2} continue
+                set box [$net getTermBBox]
+                set dx [expr {max(0, [$box xMin] - $x0, $x0 - [$box xMax])}]
+                set dy [expr {max(0, [$box yMin] - $y0, $y0 - [$box yMax])}]
+                if {double($dx + $dy) / $dbu > $max_distance} continue
+                if {$median < $best_arrival} {
+                    set best $net
+                    set best_arrival $median
+                }
+            }
+            if {$best eq ""} continue
+            dict incr taken [$best getName]
+            lappend moves [list $iterm $old $best]
+        }
+        if {[llength $moves] == 0} break
+        foreach move $moves {
+            lassign $move iterm old new
+            $iterm disconnect
+            $iterm connect $new
+        }
+        estimate_parasitics -placement
+        set after [balance_latest $block $port]
+        puts [format "Clock late %s round %d: %d registers moved, latest %.1f to %.1f ps at SS" \
+            $port $round [llength $moves] $before $after]
+        if {$after > $before - 0.5} {
+            foreach move $moves {
+                lassign $move iterm old new
+                $iterm disconnect
+                $iterm connect $old
+            }
+            estimate_parasitics -placement
+            puts "Clock late $port round $round undone"
+            break
+        }
+        incr pulled [llength $moves]
+    }
+    return $pulled
+}
+
 # Take a buffer out: its loads join its input net
 proc balance_remove {block name} {
     set inst   [$block findInst $name]

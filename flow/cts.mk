@@ -30,6 +30,10 @@ export TMC_SRAM_CLOCK_LEAD = 22
 # ps at SS as estimated after the tree)
 export TMC_CLOCK_WINDOW = 45
 
+# Registers within this much of the latest move to earlier leaf nets of
+# their own gate (flow/cts_post.tcl, ps at SS)
+export TMC_CLOCK_LATE = 10
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

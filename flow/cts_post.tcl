@@ -308,6 +308,22 @@ set balanced [balance_clock $block clk_core $::env(TMC_CLOCK_WINDOW) 12]
 puts "Clock balance: $balanced delay buffers taken out after sizing"
 size_up_tree $block
 
+# ----------------------------------------------------------------------------
+# Late registers
+# ----------------------------------------------------------------------------
+# The latest registers set the insertion. In the first release 1.2 tree they
+# hung on a net of a reference capture bank gate that ran 93 um from end to
+# end, 24 ps of wire behind its buffer at SS. Each round moves every
+# register within TMC_CLOCK_LATE of the latest to a leaf net of its own
+# gate within 30 um whose registers arrive at least 15 ps earlier, at most
+# two to a net, among nets whose loads stay 5 ps under the tree's slew
+# limit. A round that does not bring the latest register earlier is undone,
+# and the slew sizing runs again on the final tree.
+set pulled [balance_pull_late $block clk_core $::env(TMC_CLOCK_LATE) 30 \
+                [expr {$::env(TMC_CLOCK_SLEW_SS) - 5.0}] 6]
+puts "Clock late: $pulled registers moved to earlier leaf nets"
+size_up_tree $block
+
 # Shift paths ordered by clock arrival before hold repair
 source $::env(TMC_ROOT)/flow/scan_reorder.tcl
 estimate_parasitics -placement

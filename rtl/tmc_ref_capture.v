@@ -265,17 +265,20 @@ module tmc_ref_capture (
                 word0 <= pass_data[63:0];
                 word1 <= pass_data[127:64];
                 word2 <= pass_data[191:128];
-                last_row <= hit_final;
-                row_slot <= hit_slot;
             end
 
             wire [63:0] write_word = (count == 2'd3) ? word0 :
                                      (count == 2'd2) ? word1 :
                                                        word2;
 
+            // The row flags are placed with the write address, 85 um from the
+            // staging words. Behind the load gate they took that gate's
+            // latest leaf and set the clock insertion, so they stay here.
             always @(posedge clk) begin
                 if (load[b]) begin
                     address <= {beat_slot[1:0], hit_offset};
+                    last_row <= hit_final;
+                    row_slot <= hit_slot;
                 end else if (writing) begin
                     address <= address + 7'd1;
                 end
