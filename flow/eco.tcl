@@ -219,11 +219,25 @@ close $stream
 # layout. A swap that does not raise the endpoint's slack, or takes hold at
 # FF below its value before this step or below the hold margin, whichever
 # is lower, is undone.
-set hold_margin  3.0
-set setup_margin 3.0
+# Release 1.2 aims at 10 ps of setup at SS and of hold at FF (run V6 left
+# +3.8 and +4.8 ps), so both steps work up to that margin
+set hold_margin  10.0
+set setup_margin 10.0
 set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin * 1e-12)}]
 set out [open $report a]
 puts $out "setup: endpoints under $setup_margin ps at SS, hold floor [format %.1f [expr {$hold_floor * 1e12}]] ps"
+
+# Slack at an endpoint that may also be an output port or an SRAM bus pin,
+# which the 10 ps margin reaches (ref_out_data, wdata_in)
+proc end_slack {name delay} {
+    set to [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $to] == 0} { set to [get_pins -quiet $name] }
+    if {[llength $to] == 0} { set to [get_ports -quiet $name] }
+    if {[llength $to] == 0} { error "eco.tcl: no pin or port $name" }
+    set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 -to $to]
+    if {[llength $ends] == 0} { return 1.0 }
+    return [[lindex $ends 0] slack]
+}
 
 # Cells of a path from its endpoint back (a path lists its pins from the
 # endpoint); the cell with a clock pin that launches it is included when
@@ -251,7 +265,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_p
 set sped 0
 foreach target $targets {
     lassign $target name cells
-    set before [endpoint_slack $name max]
+    set before [end_slack $name max]
     set slack $before
     foreach inst $cells {
         if {$slack * 1e12 >= $setup_margin} break
@@ -260,7 +274,7 @@ foreach target $targets {
         set twin [$db findMaster ${base}_ASAP7_75t_SL]
         if {$twin eq "NULL"} continue
         $inst swapMaster $twin
-        set trial [endpoint_slack $name max]
+        set trial [end_slack $name max]
         if {$trial <= $slack || [sta::worst_slack_cmd min] < $hold_floor} {
             $inst swapMaster [$db findMaster $master]
             continue
@@ -297,13 +311,13 @@ puts "ECO: [llength $faster] delay cells on return inputs swapped to faster twin
 # arrival. A cell of the data path, from the endpoint back to the launching
 # flip-flop, goes to its slower twin (SLVT to LVT, LVT to RVT), which shares
 # its layout. A swap that takes setup at SS below its value before this
-# step, or below zero, is undone.
-set setup_floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
+# step, or below the setup margin, whichever is lower, is undone.
+set setup_floor [expr {min([sta::worst_slack_cmd max], $setup_margin * 1e-12)}]
 set out [open $report a]
 puts $out "hold: endpoints under $hold_margin ps at FF, setup floor [format %.1f [expr {$setup_floor * 1e12}]] ps"
 
 proc hold_slack {name} {
-    return [endpoint_slack $name min]
+    return [end_slack $name min]
 }
 
 # Endpoints and the cells of their data paths, nearest the endpoint first,

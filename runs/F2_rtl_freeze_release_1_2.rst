@@ -6,7 +6,10 @@
 F2: RTL freeze of release 1.2
 #############################
 
-The RTL of release 1.2 is frozen at commit 96ea268. It carries the area and
+The RTL of release 1.2 is frozen at commit 96ea268. It changed once since,
+at commit ad9ac85, for the clock insertion of run V7a (run V7): the row
+flags of the reference capture's banks went back to the free-running
+clock, as in release 1.1. The freeze carries the area and
 power recovery of the *Tawny-MC unit-level description*, section 5, after
 the review of rows 26 to 34 of the *Tawny-MC design review*. The outline,
 the pins, ``LANES`` = 8 and the clock are those of release 1.1.
