@@ -40,9 +40,20 @@ clock tree use ideal clocks.
    C4   d4d9c0f   global route  +0.1       0           +9.5 FF     0         n/a        n/a            C4_clock_balance.rst
    C4   c486519   detail route  +3.8 **    0           +4.8 FF **  0         0          n/a            C4_clock_balance.rst
    V6   c486519   sign-off      +3.8       0           +4.8 FF     0         0          14,031 cells   V6_signoff_release.rst
+   A1   c486519   measurement   n/a        n/a         n/a         n/a       n/a        93,553 cells   A1_recovery_baseline.rst
+   T1   5eb4bde   clock tree    -0.5       -1.0        +11.8 FF    n/a       n/a        n/a            T1_flow_corrections.rst
+   T1   5eb4bde   global route  -92.5      -414.9      +5.8 FF     0         n/a        n/a            T1_flow_corrections.rst
+   F2   96ea268   synthesis     n/a        n/a         n/a         n/a       n/a        73,498 cells   F2_rtl_freeze_release_1_2.rst
+   V7a  05c8c64   clock tree    +0.4       0           +3.3 FF     n/a       n/a        n/a            V7_release_1_2.rst
+   V7a  05c8c64   global route  -4.0       -4.0        +4.3 FF     0         n/a        n/a            V7_release_1_2.rst
+   V7   02299a3   clock tree    -0.4       -0.7        +11.5 FF    n/a       n/a        n/a            V7_release_1_2.rst
+   V7   02299a3   global route  -0.5       -0.7        +11.7 FF    0         n/a        n/a            V7_release_1_2.rst
+   V7   02299a3   sign-off      +10.5      0           +6.5 FF     0         0          12,715 cells   V7_release_1_2.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
+Rows A1 and F2 give cell counts instead: A1 from the hierarchical
+synthesis of release 1.1, F2 from the flow's synthesis of release 1.2.
 From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that
