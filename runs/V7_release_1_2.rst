@@ -17,7 +17,10 @@ which changes only ``flow/eco.tcl`` (the 10 ps margins of the ECO steps)
 and a run record. No stage before the ECO reads that file, and the
 content stamps show every earlier stage's inputs equal at both commits,
 so the run is that of commit 02299a3. ``runs/signoff.csv`` was renewed
-from it with ``--record``.
+from it with ``--record``. ``signoff run signoff/tawny_mc.toml --release``
+on the same clone, with an output folder of its own, then applied the
+release bars and also ended in ``SIGNOFF PASS`` (29 checks passed, the
+record among them, in about 18 minutes).
 
 1 Stages
 ========

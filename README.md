@@ -11,7 +11,7 @@ reconstructed 8-bit pixels.
 
 ![Routed layout, cell density](runs/img/route.png)
 
-The picture shows cell density in the routed layout of run V6, fill and
+The picture shows cell density in the routed layout of run V7, fill and
 decap cells left out: the SRAM row in brown, the return pins on the west
 and east edges, the fabric pins along the north edge, and the return
 pass-through register with the staging FIFOs as the dense band at the
@@ -19,99 +19,129 @@ bottom centre.
 
 ## Status
 
-The block is signed off. The release run V6, one `make signoff` from a
-clean checkout of commit c486519 laid out as CI lays it out, ended in
-`SIGNOFF PASS` (28 checks passed, none open), and every one of the
-project's own checks passed. `signoff/pending` is empty. The figures in
-this README come from run V6 unless the table names another run. The RTL
-changed once after the freeze of run F1, at commit 04ed92d, for the
-reason given in run E1.
+Release 1.2 is signed off. Its release run V7, one `make signoff` from a
+clean checkout laid out as CI lays it out, with an empty `build/` and the
+Makefile's 12 threads, ended in `SIGNOFF PASS` (28 checks passed, none
+open), and every one of the project's own checks passed. The run started
+at commit ad9ac85 and was fast-forwarded during detailed routing to commit
+02299a3, which changes only the ECO's margins; every earlier stage read
+the same files at both commits, so the figures are those of 02299a3 (run
+V7). `signoff run --release` on the same clone, with an output folder of
+its own, applied the release bars and also ended in `SIGNOFF PASS` (29
+checks passed, the record among them, about 18 minutes).
+`signoff/pending` is empty. The figures in this README come from run V7
+unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, 16 items | all pass | 16 of 16 | V6 | closed |
-| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V6 | closed |
-| Mutants caught | 85%, 70% of the control set | 93.3%, 85.0% | V6 | closed |
-| Coverage, lines and branches | 90% | 98.6%, 97.4% | V6 | closed |
-| Cells: first estimate, planned, measured | about 50,000; 87,157 planned at `LANES` = 8 | 86,995 after synthesis, 93,944 placed | V6 | closed, see below |
-| Setup at SS, extracted, func and shift | 0 ps | +3.8 ps, +141.5 ps | V6 | closed |
-| Hold at SS, TT, FF, extracted, both modes | 0 ps | +23.7, +16.1, +4.8 ps | V6 | closed |
-| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V6 | closed |
-| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V6 | closed |
-| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V6 | closed |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V6 | closed |
-| Data transition | 320 ps | no pin over at SS, TT, FF (24, 22 and 40 pins over in run V4) | V6 | closed |
-| A buffer at each output port that switches | all | all, `scan_out` included | V6 | closed |
-| Clock transition at TT | 60 ps | 44.8 ps | V6 | closed |
-| Port registers within the clock window | as locked | met | V6 | closed |
-| Clock insertion at SS, FF | 350 ps | 341.4 ps, 234.2 ps (368.8 ps at SS in run V5) | `make check-clock`, V6 | closed |
-| Clock skew over the sinks at SS, FF | 80 ps | 73.4 ps, 59.1 ps (117.2 ps at SS in run V5) | `make check-clock`, V6 | closed |
-| Power on the sustained workload | reported | 50.7 mW (clock 9.9, SRAMs 21.5) | V6 | closed |
-| Static IR drop per rail | 3% | 1.22% (8.52 mV) | V6 | closed |
-| Utilization at the floorplan | 53% | passes | `make check-utilization`, V6 | closed |
-| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V6 | closed |
-| No control output unknown after reset | none | passes | `make xstate-sim`, V6 | closed |
-| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V6 | closed |
-| SLVT share | 28% | 10.3% | `make check-slvt`, V6 | closed |
-| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 3.0 ps | `make check-liberty`, V6 | closed |
-| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +73.0 ps, hold +188.1 ps at worst | `make check-abutment`, V6 | closed |
-| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V6 | closed |
+| Bench on RTL, 16 items | all pass | 16 of 16 | V7 | closed |
+| Corner-case bench, 9 runs | all pass | 9 of 9 | V7 (coverage) | closed |
+| Cycles per bidirectional quarter-pel MB at 8 lanes | 256 | 186 | V7 | closed |
+| Mutants caught | 85%, 70% of the control set | 90.0%, 75.0% | V7 | closed |
+| Coverage, lines and branches | 90% | 98.5%, 97.3% | V7 | closed |
+| Cells after synthesis | goal 78,300 (release 1.2) | 73,170 (86,995 in release 1.1) | V7 | closed |
+| Power on the sustained workload | goal 48.2 mW (release 1.2) | 46.5 mW (clock 8.8, SRAMs 21.5) | V7 | closed |
+| Setup at SS, extracted, func and shift | 0 ps | +10.5 ps, +127.5 ps | V7 | closed |
+| Hold at SS, TT, FF, extracted, both modes | 0 ps | +19.7, +14.1, +6.5 ps | V7 | closed |
+| Gate-level bench, synthesized and final netlists | all pass | 24 of 24 | V7 | closed |
+| Final netlist equal to the synthesized one (`equiv`) | proved | proved | V7 | closed |
+| Final netlist against the RTL (`rtl`) | equal | 7 of 7 items | V7 | closed |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | V7 | closed |
+| Data transition | 320 ps | no pin over at SS, TT, FF | V7 | closed |
+| Clock transition at TT | 60 ps | 38.4 ps | V7 | closed |
+| Port registers within the clock window | as locked | met | V7 | closed |
+| Clock insertion at SS, FF | 350 ps | 320.3 ps, 216.0 ps | `make check-clock`, V7 | closed |
+| Clock skew over the sinks at SS, FF | 80 ps | 55.7 ps, 48.5 ps | `make check-clock`, V7 | closed |
+| Static IR drop per rail | 3% | 0.77% (5.37 mV) | V7 | closed |
+| Starting utilization in the frozen core | at most 53% | 47.9% | `make check-utilization`, V7 | closed, see below |
+| Scan shift through 16 chains | all bits | 0 wrong bits | `make scan-shift-sim`, V7 | closed |
+| No control output unknown after reset | none | passes | `make xstate-sim`, V7 | closed |
+| RTL and final netlist side by side under the bench | equal | 12 of 12 runs | `make rtl-miter`, V7 | closed |
+| SLVT share | 28% | 13.7% | `make check-slvt`, V7 | closed |
+| Liberty models SS, TT, FF against extracted timing | 10 ps | every arc within 3.0 ps | `make check-liberty`, V7 | closed |
+| Two-instance abutment, 20 ps between clock pins | met at SS and FF | setup +140.2 ps, hold +155.5 ps at worst | `make check-abutment`, V7 | closed |
+| Pins against release 1.1 | unchanged | size and all 902 pins equal | `make compare-pins`, V7 | closed |
+| Outline (locked goal) | 29,345 to 29,346 um2 | 29,345.5 um2 | V7 | closed |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
-Clock insertion and skew missed at SS up to run V5 (368.8 ps and
-117.2 ps). The tree builder's latency balancer had padded gated branches
-with delay buffers that overshot by up to 70 ps at SS, and the SRAM
-clock gates followed the late registers near them. Three attempts were
-made: a clock port without the BUFx4 driver, which sign-off's `sdc`
-check rejected, and larger sink clusters, which gave a later tree (both
-run C3); then run C4, which takes out the delay buffers that overshoot,
-hangs the SRAM clock gates on leaf nets, and moves, on the routed
-layout, the four registers that the tree builder had left on inner nets
-to leaf nets. The margins are thin: 8.6 ps on insertion and 6.6 ps on
-skew at SS. The ECO also swaps one setup path cell and 153 return-input
-delay cells that drove long wires to faster twins of the same layout;
-without the latter, the two-instance check missed at SS by 8.9 ps (run
-C4).
+Release 1.2 spends what the recovery freed on margin. Its aims are not
+sign-off bars, and three of the four are met:
 
-The data transitions that left run V4 open were the loads of two buffers
-that repair added at placement, with 66 and 108 loads. Repair at
-placement and global route met their slew on estimated wire with 20% of
-the limit in hand, but routed on M2 and M3 the far loads saw up to
-351 ps at FF. The routing ECO stage now splits such nets after the Vt
-swaps and routes only the touched nets again (run R3).
+| Figure | Aim | Release 1.1 (V6) | Release 1.2 (V7) |
+|---|---|---|---|
+| Setup at SS, func | at least +10 ps | +3.8 ps | +10.5 ps |
+| Hold at FF | at least +10 ps | +4.8 ps | +6.5 ps, missed |
+| Clock insertion at SS | at most 330 ps | 341.4 ps | 320.3 ps |
+| Clock skew at SS | at most 70 ps | 73.4 ps | 55.7 ps |
 
-The cell count is 1.7 times the first estimate, which was made before
-any synthesis. The planned size is now the trial synthesis count at
-`LANES` = 8 (*Tawny-MC block specification*, section 2), where the reason
-for each unit over its estimate is given: the excess lies in the row
-fetch and the GMC warp, not in the lanes, and the block-column order
-ties one lane to each column of an 8x8 block, so `LANES` stays at 8. The
-size check of sign-off, set to twice the first estimate, passes.
+Hold at FF stays at +6.5 ps, set by the path from the scan input
+`scan_in[5]` to the scan pin of `u_ref_capture.stale_q`. The ECO's hold
+step works with slower twins of the same layout, and no swap on that path
+raised its slack; a layout ECO with delay cells would be needed (run V7).
 
-The final outline, fixed at RTL freeze from 53% starting utilization, is
-152.010 um wide and 193.050 um tall, 29,345.5 um2, height over width
-1.270 (run F1).
+The releases compare as follows:
+
+| Figure | Release 1.1 (V6, c486519) | Release 1.2 (V7, 02299a3) |
+|---|---|---|
+| Standard cells after synthesis | 86,995 | 73,170 |
+| Cells of a hierarchical synthesis | 93,553 | 79,503 (run F2) |
+| Placed standard cells | 93,944 | 81,532 |
+| Standard-cell area | 14,031.0 um2 | 12,714.6 um2 |
+| Utilization with the SRAMs | 57.4% | 52.8% |
+| Flip-flops behind a clock gate | 85% | 92% |
+| Power on the workload | 50.7 mW | 46.5 mW |
+| Clock power (sign-off's split) | 9.9 mW | 8.8 mW |
+| Wire | 559,606 um | 523,372 um |
+| Setup SS, hold FF, insertion SS, skew SS | +3.8 ps, +4.8 ps, 341.4 ps, 73.4 ps | +10.5 ps, +6.5 ps, 320.3 ps, 55.7 ps |
+
+The cells came out of the row fetch (one alignment per row for the 16 byte
+selects, decoded crossbar and queue reads, a job queue of 2, shared GMC
+position units), the GMC warp (a 40-bit datapath that still holds every
+value of its input fields) and the lanes (shared filter sums), and 570
+flip-flops of five units went behind clock gates (*Tawny-MC unit-level
+description*, section 5; runs A1 and F2). The plan was reviewed before the
+RTL changed (*Tawny-MC design review*, rows 26 to 34); the review found
+that release 1.1 predicted Cr wrongly for a chroma window far to the
+right of the picture (row 26), which release 1.2 fixes and the new
+corner-case run `cr_right_edge` covers. The GMC run takes 0.05% more
+cycles and the stalls run 0.6% more; the workload's 186 cycles are
+unchanged, and no target covers the other runs (run F2).
+
+The flow now makes at their own stages the corrections that release 1.1
+left to its routing ECO: repair bounds every fanout to 32, the tree stage
+moves registers off inner tree nets and swaps return-input delay cells that
+drive long wires, and the ECO of run V7 moved no register and split no net
+(runs T1 and V7).
+
+The outline is that of release 1.1, fixed at its RTL freeze from 53%
+starting utilization: 152.010 um wide and 193.050 um tall, 29,345.5 um2,
+height over width 1.270 (run F1). With fewer cells, release 1.2 starts at
+47.9% in it; the floorplan and utilization checks hold the core to the
+frozen size and the start to at most 53%.
+
+## Release 1.2
+
+Release 1.2 is the layout of run V7 at commit 02299a3, signed off by the
+release run above, and it drops into the place of release 1.1: same
+outline, pins and clock, same function under the locked bench. It contains
+the RTL with its specification, reference model, the locked testbench and
+a corner-case bench, the flow from RTL to GDS with both ECO stages, the
+sign-off configuration with the locked limits and the release's goals, the
+project's own checks, the hand-off views that `make views` builds (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the integration
+notes (`doc/integration.rst`, whose figures are those of release 1.1).
 
 ## Release 1.1
 
-Release 1.1 is the layout of run V6 at commit c486519, judged by the
-release run above: `SIGNOFF PASS` from the command and every own check
-passing, so the block is signed off. It contains the RTL with its
-specification, reference model and testbench, the flow from RTL to GDS
-with both ECO stages, the sign-off configuration with the locked limits,
-the project's own checks, the hand-off views that `make views` builds
-(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the
-integration notes (`doc/integration.rst`). `signoff run
-signoff/tawny_mc.toml --release`, run on the same clone after the
-verdict with an output folder of its own, applied the release bars and
-also ended in `SIGNOFF PASS` (29 checks passed, the record among them,
-23.3 minutes).
-
-Release 1.0 was the layout of run V5 at commit 5ce0c88: `SIGNOFF PASS`
-from the command (and from `--release`), and not signed off, since the
-clock insertion and skew at SS missed.
+Release 1.1 is the layout of run V6 at commit c486519, signed off with
+`SIGNOFF PASS` and every own check passing. It is rebuilt from its own
+commit: a clean clone of c486519, laid out as CI lays it out, with an
+empty `build/` and `make signoff` at that commit's Makefile's 8 threads,
+rebuilt every stage in 4 h 48 min and gave run V6's figures to the last
+digit. Release 1.0 was the layout of run V5 at commit 5ce0c88, not signed
+off because the clock insertion and skew at SS missed.
 
 ## Layout of the repository
 
@@ -119,9 +149,9 @@ clock insertion and skew at SS missed.
 |---|---|
 | `rtl/` | Verilog of every unit, one module per file, top `tawny_mc` |
 | `sim/` | Simulation models of the SRAM macro and the clock gate cell |
-| `tb/` | Self-checking top-level testbench |
-| `model/` | Bit-exact reference model and the case generator |
-| `tests/cases/` | Cases written by `model/gen_cases.py` |
+| `tb/` | Self-checking top-level testbench, locked, and the corner-case bench |
+| `model/` | Bit-exact reference model and the case generators |
+| `tests/cases/` | Cases written by `model/gen_cases.py` (locked) and `model/gen_extra_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Flow settings and Tcl for synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS |
 | `scripts/` | Floorplan and scan check, the project's own sign-off checks, layout pictures |
@@ -149,12 +179,15 @@ the placed database, and the floorplan and scan check. The checks read the
 legalized placement, because keep-outs and the supplies of the buffers
 that placement adds are final only after detailed placement. The entry
 checks run beside the flow, on 9 threads, and the flow on 6. A clean
-clone of commit 62c3b61 with an empty HOME passed `.ci/run` in 16.8
-minutes, beside a 10-thread sign-off run. Other targets:
+clone of commit 02299a3 with an empty HOME passed `.ci/run` in 15.8
+minutes on 3 and 3 threads, at low priority beside the detailed routing
+of run V7. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
+repeats exactly only at the same count. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | Synthesized and scan-inserted netlist |
+| `make synth-units` | Cells and flip-flops of each unit from a synthesis with the hierarchy kept |
 | `make floorplan` | Floorplan with SRAMs, pins, taps and power grid |
 | `make place` | Placed database `build/flow/results/3_place.odb` |
 | `make early` | `signoff run --early` on the placed database |
@@ -164,8 +197,11 @@ minutes, beside a 10-thread sign-off run. Other targets:
 | `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make eco` | ECO stages on the routed database: Vt swaps for the slew limit and for hold at FF, then the split of nets still over the slew limit with incremental routing |
+| `make compare-pins OLD_LEF=...` | Size and every pin of the built LEF view against another release's |
 | `make picture` | Density picture of the placed database |
-| `python3 model/gen_cases.py` | Rewrites the cases in `tests/cases/` |
+| `python3 model/gen_cases.py` | Rewrites the locked cases in `tests/cases/` |
+| `python3 model/gen_extra_cases.py` | Rewrites the corner cases in `tests/cases/` |
+| `python3 scripts/unit_power.py --power ... --report ...` | Sign-off's workload power split by unit and kind |
 
 Each flow stage runs again only when the content of one of its inputs
 changes. `build/` may be a link to a folder outside the checkout.
