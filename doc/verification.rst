@@ -97,3 +97,35 @@ under 40 seconds, each with a watchdog.
                    core must still be configured
    regs            Every register, ``apb_pslverr``, ``apb_irq``
    ==============  =================================================================
+
+3 Corner-case bench
+===================
+
+The corner cases of release 1.2's area and power recovery, which no run of
+the bench above reaches, are played by a second bench of the same top,
+``tb/tawny_mc_extra_tb.sv``. It drives the block through its ports, reads
+a case folder written by ``model/gen_extra_cases.py`` and compares every
+request and every output word with the model's. Its frame stores hold only
+the words that some request reads. Sign-off runs it under its coverage and
+mutant checks; the release bars count the bench above alone.
+
+.. table:: Corner-case runs
+
+   ======================  ===========================================================
+   Run                     What it drives and checks
+   ======================  ===========================================================
+   cr_right_edge           Chroma windows far to the right of a 64x48 picture, where
+                           the saturated byte offset of Cr must clamp high (also
+                           with ``+stalls``)
+   gmc_out_of_picture      A 16x2048 GMC picture, three points at the ends of the
+                           interface's range, a macroblock outside the picture
+   gmc_widest              Two points at W = 1026, H = 2048, trajectories at the ends
+                           of the 16-bit field, macroblocks near the bottom right
+   gmc_widest_narrow       W = 16, H = 2048, three points at accuracy 3
+   gmc_widest_2048         W = 2048 with both x trajectories at -32768
+   qpel_mirror_edges       Quarter-pel blocks with c0 = 0 and c0 + 8 = N for N = 8
+                           and 16 at all four picture edges, both directions, both
+                           chroma components (also with ``+stalls``)
+   gmc_first_after_reset   A GMC picture as the first command after power-up, and
+                           again after a core reset
+   ======================  ===========================================================
