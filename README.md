@@ -179,9 +179,10 @@ the placed database, and the floorplan and scan check. The checks read the
 legalized placement, because keep-outs and the supplies of the buffers
 that placement adds are final only after detailed placement. The entry
 checks run beside the flow, on 9 threads, and the flow on 6. A clean
-clone of commit 02299a3 with an empty HOME passed `.ci/run` in 15.8
-minutes on 3 and 3 threads, at low priority beside the detailed routing
-of run V7. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
+clone of commit ad8ad62 with an empty HOME passed `.ci/run` in 13.9
+minutes with these counts on an otherwise idle machine, and one of
+02299a3 in 15.8 minutes on 3 and 3 threads beside the detailed routing of
+run V7. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
 repeats exactly only at the same count. Other targets:
 
 | Target | Result |
