@@ -131,7 +131,7 @@ a corner-case bench, the flow from RTL to GDS with both ECO stages, the
 sign-off configuration with the locked limits and the release's goals, the
 project's own checks, the hand-off views that `make views` builds (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the integration
-notes (`doc/integration.rst`, whose figures are those of release 1.1).
+notes (`doc/integration.rst`, with run V7's figures).
 
 ## Release 1.1
 
