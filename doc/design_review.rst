@@ -15,7 +15,11 @@ or flow run that covers it. Rows 1 to 8 are the serious findings and rows
 interface specification, held to the same standard. Rows 26 to 34 come
 from the review of the area and power recovery plan of release 1.2
 (*Tawny-MC unit-level description*, section 5), made before its RTL
-changed; row 26 is a fault of release 1.1 that the review found.
+changed; row 26 is a fault of release 1.1 that the review found. Rows 35
+to 42 come from the review of the release 1.3 plan (spare cells, the
+REVISION register and the metal-only change, *Tawny-MC block
+specification*, sections 7.5, 7.6 and 10.3), made before its RTL and flow
+changed.
 
 The findings and their cover are given in the table below. The last column
 names the planned test, by the run names of the *Tawny-MC verification
@@ -217,4 +221,71 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | registers each select's index decoded (8 |          | held to the 500 ps stage budget at         |                      |
    |     | byte and 3 word bits) in tag stage 4,    |          | placement.                                 |                      |
    |     | after the clamp.                         |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 35  | The spare stage set dont_touch on every  | Serious  | The spare flip-flops are placed FIRM       | Tree stage of the    |
+   |     | spare, and the tree stage then has to    |          | without dont_touch until the tree stage    | release run, spare   |
+   |     | hang each spare flip-flop's CLK on a     |          | has hung them on leaf nets, and dont_touch | check on the final   |
+   |     | leaf net. With one dont_touch SDFHx1 on  |          | is set on them at the end of that stage.   | database             |
+   |     | clk_core in release 1.2's placed         |          | Spare gates, ties and tie nets carry it    |                      |
+   |     | database, clock_tree_synthesis stopped   |          | from the spare stage on. The spare check   |                      |
+   |     | with ODB-0370 (disconnect of a term of a |          | holds master, place, orientation and tie   |                      |
+   |     | dont_touch instance); the tree stage's   |          | pins from the spare stage to the final     |                      |
+   |     | own moves of registers to leaf nets fail |          | database.                                  |                      |
+   |     | the same way.                            |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 36  | The metal change cuts pins of dont_touch | Serious  | The metal stage clears dont_touch on       | Metal revision 1     |
+   |     | objects: on release 1.2's routed         |          | exactly the instances and nets of the      | qualification run    |
+   |     | database, disconnecting a dont_touch tie |          | change list, makes the edit and sets it    |                      |
+   |     | cell's pin gave ODB-0370 and taking a    |          | again.                                     |                      |
+   |     | load off a dont_touch net ODB-0372, so   |          |                                            |                      |
+   |     | revision 1 and any spare fix would stop  |          |                                            |                      |
+   |     | at their first edit.                     |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 37  | The plan kept both tie cells of each     | Serious  | Both cells of the wrapper carry a keep     | Synthesis netlist of |
+   |     | metal bit without saying how. Synthesis  |          | attribute, and the spare stage fails       | the release run;     |
+   |     | of the wrapper with VALUE 0,1,0,0 kept 4 |          | unless all eight exist. With the attribute | metal revision 1     |
+   |     | tie cells, not 8, so the base would lack |          | removed, synthesis dropped the four        | frozen check         |
+   |     | the cell that revision 1 connects, and   |          | TIEHIx1 cells.                             | (cells_added 0)      |
+   |     | the frozen base_layers check would fail. |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 38  | The cost table timed a NAND2x1 with one  | Minor    | Section 10.3 gives the AO22x1 rows. A      | Timing deck of       |
+   |     | input high, which is an inverter. An AND |          | constant 1 is taken from a spare inverter, | section 10.3         |
+   |     | of an enable needs an AO22x1 (the        |          | whose output is high with its input on the |                      |
+   |     | clusters have no AND2), and took 87.7 ps |          | tie net.                                   |                      |
+   |     | more than a direct connection at SS      |          |                                            |                      |
+   |     | (93.7 ps with the spare between the      |          |                                            |                      |
+   |     | ends), 63 to 70% of the 139 ps wire      |          |                                            |                      |
+   |     | allowance. A NAND2, AOI21 or OAI21 input |          |                                            |                      |
+   |     | that must be high had no source, since   |          |                                            |                      |
+   |     | the clusters have tie-low cells only.    |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 39  | No spare flip-flop has an asynchronous   | Minor    | Section 7.5 states the limit and the       | Document check       |
+   |     | clear, so a fix that needs one more      |          | recipe for a synchronous reset. A fix that |                      |
+   |     | register of the reset kind of the ten    |          | needs an asynchronously reset register is  |                      |
+   |     | DFFASRHQNx1 (which must fall at reset    |          | an all-layer change.                       |                      |
+   |     | without a clock edge) cannot be made in  |          |                                            |                      |
+   |     | metal. A synchronously reset register    |          |                                            |                      |
+   |     | needs an extra AO22x1 or NOR2x1 for the  |          |                                            |                      |
+   |     | reset and an inverter for QN, about 90   |          |                                            |                      |
+   |     | ps more.                                 |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 40  | The specification said every flip-flop   | Minor    | Section 6.4 names the spare flip-flops as  | Scan shift           |
+   |     | but the reset synchronizer stages is on  |          | off the chains. The stitcher, the reorder  | simulation, check-   |
+   |     | a chain, which the 144 spare flip-flops  |          | step and the chain checks leave out cells  | floorplan            |
+   |     | are not, and a chain check that counts   |          | named spare_*.                             |                      |
+   |     | SDFHx1 cells would fail.                 |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 41  | The register table gave REVISION's reset | Minor    | The table states that METAL equals the tie | regs run of the      |
+   |     | as 0x00001300, so a bench written from   |          | wrapper's parameter, a change connects the | bench at revision 0  |
+   |     | it fails at revision 1 (0x00001301), and |          | bit to the cell of its new value, and the  | and 1                |
+   |     | a change was worded as moving a bit from |          | bench takes the expected METAL from one    |                      |
+   |     | its tie-low to its tie-high cell, which  |          | parameter that the change's patch sets.    |                      |
+   |     | is wrong for a return to 0.              |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 42  | The margin section aimed at +10 ps hold  | Minor    | Port input paths are repaired at the tree  | Release run, port    |
+   |     | at FF at sign-off without a figure for   |          | stage with 15 ps more hold margin than the | hold report          |
+   |     | the tree stage, while run V7's           |          | 12 ps of the rest (27 ps at FF), and the   |                      |
+   |     | scan_in[5] path lost about 5 ps after it |          | release run reports the tree-stage         |                      |
+   |     | and other port paths up to 25 ps.        |          | estimate against sign-off for every port   |                      |
+   |     |                                          |          | path.                                      |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -735,6 +735,7 @@ to read-only fields are ignored.
    0x010    RETURN_QUIET    RW      0x00000200  [15:0] core cycles after a core reset
    0x014    DROP_COUNT      RO      0x00000000  [15:0] dropped beats, [31:16] stale beats
    0x018    MB_COUNT        RO      0x00000000  [15:0] macroblocks output, modulo 2^16
+   0x01C    REVISION        RO      0x00001300  [15:8] RELEASE, [3:0] METAL
    =======  ==============  ======  ==========  ==============================================
 
 ``apb_irq`` is ``|(STATUS[2:0] & IRQ_ENABLE[2:0])``. The counters count in
@@ -750,6 +751,16 @@ once the core has taken the configuration after its last reset.
 The configuration sent to the core is ``CTRL`` and ``RETURN_QUIET``. It is
 sent after each APB reset, after each write to either register, and
 whenever the core requests it.
+
+REVISION identifies the layout. RELEASE is the all-layer release, set in
+the RTL as a major and a minor digit ([15:12] and [11:8]), 0x13 for
+release 1.3. METAL is the metal revision. Each of its bits is driven by one
+of a pair of tie cells, and a metal-only change sets a bit by connecting
+it to the cell of its new value. METAL equals the value that the RTL gives
+the tie wrappers. The table gives the value of release 1.3, which reads
+METAL 0, and its metal revision n reads 0x00001300 + n. The other bits read
+0. A write to REVISION completes without error and changes nothing, as one
+to ID does.
 
 10 Where requests meet
 ======================

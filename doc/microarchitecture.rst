@@ -317,3 +317,65 @@ return-input delay cells that drive long wires to faster twins after hold
 repair. It also charges each SRAM clock gate with the delay that its load
 adds to the registers below the leaf it joins. The ECO stays as the last
 step, and its record says how many changes it still makes.
+
+6 Release 1.3
+=============
+
+Release 1.3 keeps the function, clock, outline, pin map and ``LANES`` of
+release 1.2. It adds a revision register, spare cells, a stage for
+metal-only changes and more hold and return-wire margin.
+
+6.1 Revision register
+---------------------
+
+``tmc_apb_regs`` gains REVISION at 0x01C as one more entry of its read
+multiplexer (*Tawny-MC interface specification*, section 9). RELEASE is a
+constant of the RTL. Each METAL bit is an instance of the tie wrapper
+``tmc_metal_tie``, named ``u_apb_regs.u_metal_bit_0`` to ``u_metal_bit_3``.
+The wrapper holds a ``TIEHIx1_ASAP7_75t_R`` (``u_high``) and a
+``TIELOx1_ASAP7_75t_R`` (``u_low``), and its parameter ``VALUE`` selects
+the cell that drives the bit. Both cells are kept whatever the value, so
+that a metal change can connect the bit to either. The RTL's value of each
+parameter is the metal revision, and a metal change is matched by a patch
+to it.
+
+6.2 Spare stage
+---------------
+
+A flow stage between the power grid and global placement places the spare
+clusters and the four tie pairs of REVISION, FIRM and (all but the spare
+flip-flops, until the tree is built) ``dont_touch``, as section 7.5 of the
+*Tawny-MC block specification* gives. It ties every
+spare input through the cluster's tie cells and connects the spare
+flip-flops' CLK to the root clock net, which the tree stage later moves to
+a leaf net.
+
+6.3 Metal-only change stage
+---------------------------
+
+The metal-only change stage reads the signed-off base database and a
+change list from ``eco/``, reconnects the named pins to spare or tie
+outputs, and routes again only the nets that it touched. It writes into a
+build folder of its own, and sign-off of the result uses a configuration
+of its own (block specification, section 7.6).
+
+6.4 Margins
+-----------
+
+Hold at FF at the port inputs is fixed at the tree stage, where the hold
+cells of the port paths are placed. After the hold repair of every path at
+a 12 ps margin, the port input paths are repaired again against minimum
+input delays lowered by 15 ps, so they leave the tree stage at 27 ps at
+FF, because routing and extraction take part of what the tree stage
+estimates. Measured on run V7's databases, the port paths lost up to
+25.6 ps from the tree stage to the routed and extracted design (the
+``ref_in`` bits with the longest pin wires, ``res_valid`` 21.8 ps), and
+the path from ``scan_in[5]`` to the scan pin of ``u_ref_capture.stale_q``
+ended at +6.5 ps at sign-off. The release run reports the tree-stage
+estimate against sign-off for every port path.
+
+The return wires get routes of a known length. Global routing guides each
+of the 265 bits along a straight run on its pin's layer from the
+``ref_in`` pin to its pass-through register at mid-width, with the drop to
+the cell, and on to its ``ref_out`` pin on the east edge. The spread of
+their lengths and slacks is reported at global routing and at sign-off.

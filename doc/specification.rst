@@ -431,7 +431,8 @@ stages is a scan flip-flop (SDFHx1, or a multiplexer ahead of DFFASRHQNx1)
 on one of 16 chains, stitched after placement and reordered after the
 clock tree by clock arrival within short segments, which keeps most shift
 paths free of hold buffers. Chain 15 holds the APB domain and chains 0 to
-14 the core. Register groups of at least 16 bits
+14 the core. The 144 spare flip-flops of release 1.3 (section 7.5) are on
+no chain. Register groups of at least 16 bits
 with a load enable are clocked through ``tmc_clock_gate`` (an ICGx cell),
 whose test enable is ``scan_en``, so every gate is open in shift. The SRAM
 wrappers gate each port's clock with its enable.
@@ -520,6 +521,135 @@ Each interface sits on one edge, as listed below.
    =====  ===============================================================  ====
 
 Signals are routed on M2 to M7. M8 and M9 are left to the chip's grid.
+
+7.5 Spare cells
+---------------
+
+Release 1.3 places spare cells over the core, so that a logic fault found
+after the base layers are made can be fixed in metal alone (section 7.6).
+They sit in 48 clusters on a grid of 6 columns and 8 rows. The grid divides
+the core (149.850 x 190.890 um) into cells of 24.975 x 23.861 um, and each
+cluster centre lies at the middle of its grid cell. A centre that falls on
+an SRAM or its 1 um halo moves to the nearest legal spot outside it. On
+release 1.2's placed registers the worst Manhattan distance from a register
+to the nearest cluster centre is 24.3 um, which leaves the rest of 30 um
+for the cluster's own extent. Every register must lie within 30 um of a
+spare flip-flop.
+
+Each cluster holds 20 spare gates, all LVT like the registers of the
+design, and 2 tie cells. The mix of one cluster is listed below, with the
+static value of each output.
+
+.. table:: Spare cluster
+
+   ========================  =====  ===============  ================================================
+   Cell                      Count  Output, static   Use
+   ========================  =====  ===============  ================================================
+   ``SDFHx1_ASAP7_75t_L``    3      QN high          Flip-flop, its scan multiplexer usable as a 2:1
+                                                     multiplexer in front of D
+   ``NAND2x1_ASAP7_75t_L``   3      high
+   ``NOR2x1_ASAP7_75t_L``    3      high
+   ``INVx1_ASAP7_75t_L``     4      high
+   ``BUFx2_ASAP7_75t_L``     2      low
+   ``AO22x1_ASAP7_75t_L``    2      low              2:1 multiplexer with a spare inverter, since the
+                                                     kit has no multiplexer cell
+   ``XOR2x1_ASAP7_75t_L``    1      low
+   ``AOI21x1_ASAP7_75t_L``   1      high
+   ``OAI21x1_ASAP7_75t_L``   1      high
+   ``TIELOx1_ASAP7_75t_R``   2      low              Ties every input of the cluster
+   ========================  =====  ===============  ================================================
+
+The 48 clusters hold 960 spare gates and 96 tie cells, 1,056 cells in all.
+With release 1.2's 81,532 placed standard cells that makes about 82,600,
+of which the spare gates are 1.16% and the whole spare set 1.28%. The
+sign-off bar is at least 1% in spare gates (section 11).
+
+Every input of a spare gate is tied low through one of its cluster's tie
+cells and never connected to a supply rail. A metal change then cuts a
+short tie wire instead of a rail, and the gate input stays behind a tie
+cell. The first tie cell drives the flip-flops' D, SE and SI pins and the
+inputs of the inverters and buffers (15 inputs), the second the other 28
+logic inputs, so each stays under the fanout bound of 32. Outputs have no
+net. With every input low the outputs are static at the values of the
+table above, and the flip-flops hold QN high from the first clock edge.
+
+A spare flip-flop has no reset. A register with a synchronous reset is
+made from it with a spare NOR2x1 or AO22x1 in front of D and a spare
+inverter after QN, about 90 ps more than the register alone. A fix that
+needs a register with an asynchronous clear, of the kind of the ten
+DFFASRHQNx1 of the port handshakes, cannot be made in metal and is an
+all-layer change.
+
+The CLK pin of every spare flip-flop is on ``clk_core``'s tree. The spare
+stage connects it to the root clock net, and the tree stage hangs it on a
+leaf net like any register, so the tree is built and timed with the 144
+spare flip-flops and a fix that uses one needs no change to the clock in
+metal. OpenSTA's setup check also reports a register with a tied clock pin as
+unclocked, which sign-off rejects. Their clock power is to be
+measured in the release run. SE and SI are tied low, so the spare
+flip-flops are on no scan chain. The chains and their order stay those of
+the base, and a fix that uses a spare flip-flop leaves it outside scan.
+
+Spare cells are named ``spare_c<col>_r<row>_<kind>_<n>``, with the column
+0 to 5 counted from the west, the row 0 to 7 counted from the south and
+the kind one of ``dff``, ``nand2``, ``nor2``, ``inv``, ``buf``, ``ao22``,
+``xor2``, ``aoi21`` and ``oai21``. Tie cells are
+``spare_c<col>_r<row>_tie_<n>`` and their nets
+``spare_c<col>_r<row>_lo_<n>``. Scripts find the spares with
+``[get_cells spare_*]`` in OpenSTA or by the same name pattern in the
+database.
+
+A flow stage of its own places the spares after the power grid and before
+global placement, FIRM, with ``dont_touch`` on the spare gates, the tie
+cells and the tie nets. The spare flip-flops get ``dont_touch`` at the end
+of the tree stage, once the tree has hung their CLK pins on leaf nets,
+because the tree cannot reconnect a pin of a ``dont_touch`` instance. Repair, resizing, the clock tree, filler and both ECO stages leave
+every spare with its master, place, orientation and tie connections, and
+the only change allowed is the tree's connection of a spare flip-flop's
+CLK to a leaf net. Utilization and power figures list the spares as
+"spare".
+
+The same stage places the four tie pairs of the REVISION register's metal
+field (8 cells, section 7.6) FIRM and ``dont_touch`` next to the register
+file, at the west end of the return band near the APB pins.
+
+7.6 Metal-only change
+---------------------
+
+A metal-only change alters the layout in the metal and via layers M1 to
+M7 and V1 to V6 alone (wires, vias and the fill on those layers). It adds,
+removes, moves, resizes or swaps no cell, so the base layers stay, and the
+pins, their order and the outline stay as well. The REVISION register
+(*Tawny-MC interface specification*, section 9) reads the all-layer
+release and the metal revision. Each bit of the metal field comes from a
+pair of tie cells, one TIEHIx1 and one TIELOx1, placed side by side, and
+the bit's net connects to one of them. A metal change moves the net to
+the other cell's output.
+
+A change is made as follows:
+
+#. The change list is committed as ``eco/<name>/changes.tcl``, with a
+   patch to the RTL that gives the same function (for the metal field,
+   the value of the tie wrapper's parameter).
+#. The routed and signed-off base database (``6_final.odb``) is read.
+#. Each change cuts the named pins from their nets and connects them to
+   spare or tie outputs. ``dont_touch`` is cleared on exactly the
+   instances and nets that the change names and set again after it.
+#. Only the routing of the touched nets is removed. Those nets are routed
+   again by incremental global routing and detailed routing.
+#. The database, GDS and views are written into a build folder of their
+   own.
+#. Sign-off runs with a configuration of its own
+   (``signoff/tawny_mc_metal_rev<n>.toml``). Its ``[frozen]`` table starts
+   from the base's routed database and keeps ``base_layers``, ``pins``,
+   ``pin_order`` and ``outline``. ``equiv`` compares the final netlist with
+   a new synthesis of the RTL after the patch, and the bench reads the new
+   metal revision.
+
+The procedure is qualified on release 1.3's database by metal revision 1,
+which moves bit 0 of the metal field from its TIELOx1 to its TIEHIx1 cell,
+in its own build folder and with a whole sign-off run against
+``signoff/tawny_mc_metal_rev1.toml``. Metal revision 1 is not released.
 
 8 Clock plan
 ============
@@ -648,6 +778,46 @@ synchronized request is seen. Those paths are therefore bounded by a
 maximum delay of one core period (943 ps) instead of a setup check between
 the two clocks.
 
+10.3 Fix through a spare cell
+-----------------------------
+
+A path moved to a spare 30 um away gets up to 60 um of extra signal wire,
+there and back. At the platform's signal wire of 32.3 ohm and 0.173 fF a
+micrometre that is 1.94 kohm and 10.4 fF. OpenSTA timed this at SS with
+the kit's LVT Liberty: an INVx1 drives a spare NAND2x1 (other input high)
+whose output runs 60 um of wire, modelled as a 20-segment RC ladder, into
+one NAND2x1 input. The worst arrival at the receiving gate's output was
+compared with the same spare without wire and with a direct connection
+without spare. The costs, before the 5% derate of section 10.1, are listed
+below.
+
+.. table:: Cost of a spare 30 um away at SS
+
+   ===============================================  ==========  =============  ===================
+   Case                                             Delay (ps)  Share of the   Share of the wire
+                                                                943 ps period  allowance, 139 ps
+   ===============================================  ==========  =============  ===================
+   RC delay of the 60 um wire alone                 11.7        1.2%           8.4%
+   60 um of wire behind a spare NAND2x1             59.5        6.3%           43%
+   Spare NAND2x1 and 60 um, against a direct        72.3        7.7%           52%
+   connection
+   Spare BUFx2 and 60 um, against a direct          59.1        6.3%           43%
+   connection
+   ===============================================  ==========  =============  ===================
+
+An AND of an enable, the commonest one-gate fix, needs an AO22x1 with
+its second pair held low, since the clusters have no AND2. Timed the same
+way, it costs 87.7 ps against a direct connection with the 60 um after
+the spare, and 93.7 ps with 30 um before and 30 um after it. The enable
+net's new 30 um branch also slows that net's other loads by about 32 ps
+behind an INVx1. Most of the cost is the x1 gate charging 10.4 fF (its
+delay rises from 16 ps to 65 ps), not the wire's own RC. A fix through a
+spare at the 30 um limit therefore takes half to two thirds of a stage's
+wire allowance, and a path with less slack than that needs a nearer spare
+or a stronger one. An input that must be held high (the second input of a
+NAND2 used as an inverter, for example) is taken from a spare inverter,
+whose output is high with its input on the tie net.
+
 11 Sign-off
 ===========
 
@@ -660,6 +830,14 @@ at SS, TT and FF against the extracted timing (every boundary arc within
 the clock pins. The Liberty views are written one corner a session from an
 SDC without a driving cell on the clock, because that cell would add about
 25 ps to every arc.
+
+From release 1.3 an own check also holds the spare cells of section 7.5 to
+three rules: every register lies within 30 um (Manhattan) of a spare
+flip-flop, the spare gates are at least 1% of the placed standard cells,
+and every spare keeps its master, place, orientation and tie connections
+from the spare stage through the final database of the base flow. A
+metal-only change (section 7.6) is signed off by a run of its own, with
+the configuration of that change.
 
 The workload run prints ``FIGURE mb_cycles`` and ``FIGURE lanes``, and the
 locked goal holds ``mb_cycles * lanes / 8`` to 256.
@@ -678,5 +856,6 @@ results are recorded in ``runs/``.
    Fetch time per macroblock (section 4)   Workload run
    Insertion delay and skew (section 8)    Clock tree run
    Static IR drop (section 9)              IR run
+   Spare distance and clock (section 7.5)  Release run of release 1.3
    Timing resting on the SRAM model        Remains an estimate (typical-only model)
    ======================================  ==========================================
