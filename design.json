@@ -4,6 +4,7 @@
     "rtl/tmc_sync.v",
     "rtl/tmc_reset_sync.v",
     "rtl/tmc_clock_gate.v",
+    "rtl/tmc_metal_tie.v",
     "rtl/tmc_sram_1r1w.v",
     "rtl/tmc_apb_regs.v",
     "rtl/tmc_cmd_parser.v",

@@ -44,10 +44,16 @@ module tmc_apb_regs #(
     localparam [11:0] ADDR_RETURN_QUIET = 12'h010;
     localparam [11:0] ADDR_DROP_COUNT   = 12'h014;
     localparam [11:0] ADDR_MB_COUNT     = 12'h018;
+    localparam [11:0] ADDR_REVISION     = 12'h01C;
 
     localparam [7:0]  LANE_COUNT        = LANES;
     localparam [31:0] ID_VALUE          = {24'h544D43, LANE_COUNT};
     localparam [15:0] QUIET_RESET       = 16'h0200;
+
+    // Release as major and minor nibbles. A metal-only change rewires the
+    // tie pairs, and the metal revision here is set to match.
+    localparam [7:0]  RELEASE           = 8'h13;
+    localparam [3:0]  METAL_REVISION    = 4'd0;
 
     // ========================================================================
     // APB domain
@@ -66,7 +72,8 @@ module tmc_apb_regs #(
                                  (apb_paddr == ADDR_IRQ_ENABLE) |
                                  (apb_paddr == ADDR_RETURN_QUIET) |
                                  (apb_paddr == ADDR_DROP_COUNT) |
-                                 (apb_paddr == ADDR_MB_COUNT);
+                                 (apb_paddr == ADDR_MB_COUNT) |
+                                 (apb_paddr == ADDR_REVISION);
 
     // upper write data bits have no register behind them
     wire        unused_write_bits = &apb_pwdata[31:16];
@@ -172,6 +179,27 @@ module tmc_apb_regs #(
     end
 
     // ------------------------------------------------------------------------
+    // Metal revision ties
+    // ------------------------------------------------------------------------
+    wire [3:0]  metal_revision;
+
+    tmc_metal_tie #(.VALUE(METAL_REVISION[0])) u_metal_bit_0 (
+        .value (metal_revision[0])
+    );
+
+    tmc_metal_tie #(.VALUE(METAL_REVISION[1])) u_metal_bit_1 (
+        .value (metal_revision[1])
+    );
+
+    tmc_metal_tie #(.VALUE(METAL_REVISION[2])) u_metal_bit_2 (
+        .value (metal_revision[2])
+    );
+
+    tmc_metal_tie #(.VALUE(METAL_REVISION[3])) u_metal_bit_3 (
+        .value (metal_revision[3])
+    );
+
+    // ------------------------------------------------------------------------
     // Read data, response and interrupt
     // ------------------------------------------------------------------------
     wire [31:0] read_value =
@@ -181,7 +209,8 @@ module tmc_apb_regs #(
         ({32{apb_paddr == ADDR_IRQ_ENABLE}}   & {29'd0, irq_enable}) |
         ({32{apb_paddr == ADDR_RETURN_QUIET}} & {16'd0, return_quiet}) |
         ({32{apb_paddr == ADDR_DROP_COUNT}}   & {snap_stale, snap_drop}) |
-        ({32{apb_paddr == ADDR_MB_COUNT}}     & {16'd0, snap_mb});
+        ({32{apb_paddr == ADDR_MB_COUNT}}     & {16'd0, snap_mb}) |
+        ({32{apb_paddr == ADDR_REVISION}}     & {16'd0, RELEASE, 4'd0, metal_revision});
 
     // Only a selected bus changes the response, so its register is clocked
     // while apb_psel is high.

@@ -12,7 +12,8 @@ UNITS = {
     "tmc_row_fetch": "row fetch", "tmc_lane": "lane", "tmc_resid_buf": "residual buffer",
     "tmc_recon": "reconstruction", "tmc_sram_1r1w": "SRAM wrapper",
     "tmc_clock_gate": "clock gate", "tmc_sync": "synchronizer",
-    "tmc_reset_sync": "reset synchronizer", "tawny_mc": "top level",
+    "tmc_reset_sync": "reset synchronizer", "tmc_metal_tie": "metal revision tie",
+    "tawny_mc": "top level",
 }
 
 
