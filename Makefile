@@ -96,14 +96,26 @@ $(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/2_3_floorplan_tapcell.sum
 
 $(eval $(call stamp,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl))
 $(RESULTS)/2_4_floorplan_pdn.odb: $(STAMPS)/2_4_floorplan_pdn.sum
-	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) do-2_4_floorplan_pdn
 
-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+# Spare cells and the metal revision ties, placed on the power grid's
+# floorplan ahead of placement (flow/spares.tcl). ORFS would copy the
+# grid's database to 2_floorplan.odb, which placement reads, so the spare
+# stage's database takes its place.
+$(eval $(call stamp,2_5_floorplan_spares,$(RESULTS)/2_4_floorplan_pdn.odb flow/spares.tcl flow/floorplan.mk))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/2_5_floorplan_spares.sum
+	rm -f $(RESULTS)/2_5_floorplan_spares.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=2_5_floorplan_spares
+	test -f $(RESULTS)/2_5_floorplan_spares.odb
+	cp $(RESULTS)/2_5_floorplan_spares.odb $@
+	$(ORFS) do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-$(eval $(call stamp,3_2_place_iop,$(RESULTS)/2_4_floorplan_pdn.odb flow/place.mk))
+$(eval $(call stamp,3_2_place_iop,$(RESULTS)/2_floorplan.odb flow/place.mk))
 $(RESULTS)/3_2_place_iop.odb: $(STAMPS)/3_2_place_iop.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 

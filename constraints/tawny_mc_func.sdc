@@ -53,28 +53,37 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set apb_outside  [at_mean_arrival clk_apb]
 
+# The tree stage of the flow repairs port hold against minimum delays
+# lowered by tmc_port_hold_extra (ps), for the pin wire that extraction
+# adds to the port paths. It is unset everywhere else.
+if {[info exists ::tmc_port_hold_extra]} {
+    set min_shift [expr {-$::tmc_port_hold_extra}]
+} else {
+    set min_shift 0
+}
+
 # Reference return
 set_input_delay  {*}$core_outside -max 330 [get_ports ref_in_*]
-set_input_delay  {*}$core_outside -min -20 [get_ports ref_in_*]
+set_input_delay  {*}$core_outside -min [expr {-20 + $min_shift}] [get_ports ref_in_*]
 set_output_delay {*}$core_outside -max 330 [get_ports ref_out_*]
 set_output_delay {*}$core_outside -min 0   [get_ports ref_out_*]
 
 # Command and residual
 set_input_delay  {*}$core_outside -max 425 [get_ports {cmd_valid cmd_data[*] res_valid res_data[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {cmd_valid cmd_data[*] res_valid res_data[*]}]
+set_input_delay  {*}$core_outside -min $min_shift [get_ports {cmd_valid cmd_data[*] res_valid res_data[*]}]
 set_output_delay {*}$core_outside -max 425 [get_ports {cmd_ready res_ready}]
 set_output_delay {*}$core_outside -min 0   [get_ports {cmd_ready res_ready}]
 
 # Fetch request and output
 set_input_delay  {*}$core_outside -max 470 [get_ports {req_ready pix_ready}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {req_ready pix_ready}]
+set_input_delay  {*}$core_outside -min $min_shift [get_ports {req_ready pix_ready}]
 set_output_delay {*}$core_outside -max 470 [get_ports {req_valid req_data[*] pix_valid pix_data[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {req_valid req_data[*] pix_valid pix_data[*]}]
 
 # APB
 set apb_budget [expr {0.35 * $apb_period}]
 set_input_delay  {*}$apb_outside -max $apb_budget [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay  {*}$apb_outside -min 0           [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$apb_outside -min $min_shift [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb_outside -max $apb_budget [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_output_delay {*}$apb_outside -min 0           [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 
@@ -83,11 +92,11 @@ set core_scan_budget [expr {0.35 * $core_period}]
 set core_scan_in  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay  {*}$core_outside -max $core_scan_budget $core_scan_in
-set_input_delay  {*}$core_outside -min 0                 $core_scan_in
+set_input_delay  {*}$core_outside -min $min_shift $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0                 $core_scan_out
 set_input_delay  {*}$apb_outside  -max $apb_budget [get_ports {scan_in[15]}]
-set_input_delay  {*}$apb_outside  -min 0           [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_outside  -min $min_shift [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside  -max $apb_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside  -min 0           [get_ports {scan_out[15]}]
 

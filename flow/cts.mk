@@ -38,6 +38,10 @@ export TMC_CLOCK_LATE = 10
 # Repair
 # ----------------------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 12
+
+# Port input paths are repaired again with this much more hold margin at
+# FF (ps), which covers what extraction took from them in run V7
+export TMC_PORT_HOLD_EXTRA = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Clock pins at SS, for 60 ps at TT with room for routed wire (ps)

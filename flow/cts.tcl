@@ -8,6 +8,16 @@ global sram_gates
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# Spare flip-flops on the tree
+# ----------------------------------------------------------------------------
+# The tree builder reconnects every sink's clock pin, which dont_touch
+# forbids (ODB-0370), so the spare flip-flops lose it until the tree is
+# built and balanced (flow/cts_post.tcl).
+foreach inst [$block getInsts] {
+    if {[string match spare_*_dff_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 # The platform estimates clock wire at 51 ohm/um. The tree is routed on M5
 # to M7, so it is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5

@@ -234,14 +234,17 @@ foreach entry $sram_gates {
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-source $::env(TMC_FUNC_SDC)
 
 # Both sign-off modes hold scan_en by case analysis, so its own paths are
 # never timed there. The flow leaves it free for the shift paths through
 # SI, and drops the paths from the port itself.
-set_false_path -from [get_ports scan_en]
-set_max_fanout $::env(TMC_MAX_FANOUT) [current_design]
-estimate_parasitics -placement
+proc read_tree_constraints {} {
+    source $::env(TMC_FUNC_SDC)
+    set_false_path -from [get_ports scan_en]
+    set_max_fanout $::env(TMC_MAX_FANOUT) [current_design]
+    estimate_parasitics -placement
+}
+read_tree_constraints
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -326,6 +329,11 @@ size_up_tree $block
 
 # Shift paths ordered by clock arrival before hold repair
 source $::env(TMC_ROOT)/flow/scan_reorder.tcl
+
+# The spare flip-flops keep their leaf nets, and repair leaves them alone
+foreach inst [$block getInsts] {
+    if {[string match spare_*_dff_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 
 report_corners $::env(REPORTS_DIR)/4_cts_timing.rpt "after the tree, before repair"
@@ -342,6 +350,19 @@ repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
+
+# Port input hold
+# The port paths lost up to 25 ps of hold slack at FF from this estimate
+# to extraction in run V7, most on their wire from the pin, and scan_in[5]
+# ended at +6.5 ps. They are repaired again here against minimum input
+# delays lowered by TMC_PORT_HOLD_EXTRA, which no internal path sees, and
+# the constraints are then read as signed off.
+set ::tmc_port_hold_extra $::env(TMC_PORT_HOLD_EXTRA)
+read_tree_constraints
+report_corners $::env(REPORTS_DIR)/4_cts_port_hold.rpt "port inputs with minimum delays lowered by $::tmc_port_hold_extra ps"
+repair_timing_helper -hold
+unset ::tmc_port_hold_extra
+read_tree_constraints
 set_dont_use $delay_cells
 
 # Return-input delay cells that drive long wires go to faster twins here,

@@ -35,7 +35,7 @@ if {$::env(TMC_ECO_STEP) eq "apply"} {
         }
         set inst [$block findInst $name]
         set twin [$db findMaster $master]
-        if {$inst eq "NULL" || $twin eq "NULL"} {
+        if {$inst eq "NULL" || $twin eq "NULL" || [$inst isDoNotTouch]} {
             error "eco.tcl: cannot swap $name to $master"
         }
         $inst swapMaster $twin
@@ -76,7 +76,8 @@ report_corners $::env(REPORTS_DIR)/5_4_eco_timing.rpt "extracted, before the swa
 # are judged by the extracted arrivals and slews of their own loads, since
 # a trial connection would drop the extracted wire of the net. A move is
 # left out when the register's hold slack at FF, or the setup slack of the
-# paths that it launches at SS, would fall under 3 ps by the shift.
+# paths that it launches at SS, would fall under 3 ps by the shift. Spare
+# flip-flops are dont_touch and never move.
 # flow/eco_route.tcl makes the moves and routes the touched nets again.
 source $::env(TMC_ROOT)/flow/clock_balance.tcl
 set block [ord::get_db_block]
@@ -101,6 +102,10 @@ foreach entry $inner {
     set name [balance_tree_pins $iterm]
     set inst [$iterm getInst]
     set old  [$iterm getNet]
+    if {[$inst isDoNotTouch]} {
+        puts $out [format "  %s on %s at %.1f ps: dont_touch, left" $name [$old getName] $before]
+        continue
+    }
     set best ""
     lassign [balance_leaf_choice $block $leaves $floor $iterm [expr {$::env(TMC_CLOCK_SLEW_SS) - 5.0}] 40] \
         best best_arrival
@@ -171,6 +176,10 @@ for {set round 1} {$round <= 3} {incr round} {
         set inst [slew_driver $pin]
         if {$inst eq ""} {
             puts $out "  $pin: no driving cell"
+            continue
+        }
+        if {[$inst isDoNotTouch]} {
+            puts $out "  $pin: driver [$inst getName] is dont_touch, left"
             continue
         }
         set master [[$inst getMaster] getName]
@@ -269,6 +278,7 @@ foreach target $targets {
     set slack $before
     foreach inst $cells {
         if {$slack * 1e12 >= $setup_margin} break
+        if {[$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} continue
         set twin [$db findMaster ${base}_ASAP7_75t_SL]
@@ -335,6 +345,7 @@ foreach target $targets {
     set slack $before
     foreach inst $cells {
         if {$slack * 1e12 >= $hold_margin} break
+        if {[$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
         set twin [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]

@@ -65,7 +65,9 @@ foreach move $moves {
     lassign $move inst_name pin_name net_name
     set inst [$block findInst $inst_name]
     set net  [$block findNet $net_name]
-    if {$inst eq "NULL" || $net eq "NULL"} { error "eco_route.tcl: cannot move $inst_name/$pin_name to $net_name" }
+    if {$inst eq "NULL" || $net eq "NULL" || [$inst isDoNotTouch]} {
+        error "eco_route.tcl: cannot move $inst_name/$pin_name to $net_name"
+    }
     set iterm [$inst findITerm $pin_name]
     lappend touched [$iterm getNet] $net
     $iterm disconnect
@@ -82,9 +84,10 @@ foreach name $drivers {
     set net [[$driver findITerm Y] getNet]
     lappend touched $net
 
+    # Spare flip-flops are dont_touch and stay on the net
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             set box [[$iterm getInst] getBBox]

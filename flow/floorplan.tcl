@@ -6,6 +6,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Metal revision ties
+# ----------------------------------------------------------------------------
+# One cell of each pair drives nothing, and dead-logic removal, tie fanout
+# repair and buffer removal follow this script, so both cells are held
+# dont_touch from here on.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[regexp {u_metal_bit_\d+[./]u_(high|low)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+puts "Floorplan: $revision_ties metal revision tie cells held dont_touch"
+
+# ----------------------------------------------------------------------------
 # Area of the scan netlist
 # ----------------------------------------------------------------------------
 set cell_area  0.0

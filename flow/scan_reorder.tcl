@@ -68,6 +68,9 @@ foreach line [split [read $file] "\n"] {
     if {$inst eq "NULL"} {
         error "scan_reorder.tcl: chain $index cell $name is not in the database"
     }
+    if {[string match spare_* $name]} {
+        error "scan_reorder.tcl: spare flip-flop $name on chain $index"
+    }
     dict lappend chains $index $inst
 }
 close $file

@@ -90,9 +90,11 @@ puts "Scan stitch: $placed pass-through registers placed at mid-width"
 # Scan cells
 # ----------------------------------------------------------------------------
 # Each cell is {name x y scan-input-iterm output-iterm first-stage}.
+# Spare flip-flops stay off the chains, with SE and SI on their tie.
 set domains {clk_core {} clk_apb {}}
 set flops {}
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     if {[string match "SDFH*" $master]} {
         set scan_input [$inst findITerm SI]

@@ -37,6 +37,7 @@ proc return_delay_cells {slew_limit hold_margin hold_floor out} {
     set swaps {}
     foreach entry [lsort -real -decreasing -index 2 [dict values $delay_cells]] {
         lassign $entry inst endpoint slew
+        if {[$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
         set twins [expr {$vt eq "R" ? {SL L} : {SL}}]

@@ -349,11 +349,13 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Scan cells, keyed by the pin that takes the scan input
+# Scan cells, keyed by the pin that takes the scan input. Spare
+# flip-flops stay off the chains.
 set scan_cells {}
 set plain {}
 set unmuxed {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match "SDFH*" $master]} {
         dict set scan_cells [$inst findITerm SI] $inst

@@ -43,10 +43,14 @@ proc item {name ok detail} {
 # ----------------------------------------------------------------------------
 # Taps, end caps, fill and decaps are physical only and not part of the
 # scan netlist.
+# Spare cells (flow/spares.tcl) count in the cells and are also given
+# apart.
 set cell_area 0.0
 set sram_area 0.0
+set spare_area 0.0
 set cells 0
 set srams 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -58,6 +62,10 @@ foreach inst [$block getInsts] {
               && ![regexp {^(TAPCELL|FILLER|DECAP|FILLCELL)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     }
 }
 set core [$block getCoreArea]
@@ -65,6 +73,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {($cell_area + $sram_area) / $core_area}]
 
 puts [format "info  %-12s %d cells, %.1f um2" cells $cells $cell_area]
+puts [format "info  %-12s %d cells, %.1f um2" spares $spares $spare_area]
 puts [format "info  %-12s %d SRAMs, %.1f um2" srams $srams $sram_area]
 puts [format "info  %-12s %.3f x %.3f um, %.1f um2" core \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]

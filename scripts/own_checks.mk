@@ -3,7 +3,7 @@
 # ============================================================================
 
 OWN_CHECKS := scan-shift-sim xstate-sim rtl-miter check-utilization check-clock check-slvt \
-              views check-liberty check-abutment
+              check-spares views check-liberty check-abutment
 OPENROAD   := openroad -exit -no_splash -threads 3
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -51,3 +51,7 @@ check-clock:
 # Latest database, or SLVT_ODB
 check-slvt:
 	$(OPENROAD) scripts/check_slvt.tcl
+
+# Latest database, or SPARES_ODB, against the spare stage's list
+check-spares:
+	$(OPENROAD) scripts/check_spares.tcl

@@ -23,6 +23,7 @@ UNITS = [
     ("u_resid_buf", "residual buffer"),
     ("u_recon", "reconstruction"),
     ("top", "top level"),
+    ("spare", "spare"),
     ("clock_tree", "clock tree"),
     ("none", "unattributed"),
 ]
@@ -53,6 +54,8 @@ def open_text(path):
 
 
 def unit_of_name(name):
+    if name.startswith("spare_"):
+        return "spare"
     if LANE.match(name):
         return "lanes"
     head = name.split(".", 1)[0]
