@@ -270,3 +270,6 @@ picture: $(BUILD)/3_place.png
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+# Metal-only changes on the routed database
+include flow/metal.mk
