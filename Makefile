@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth synth-units floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean report-return-wires FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -221,6 +221,18 @@ signoff: final
 	wait $$own || status=1; \
 	echo "== own checks"; cat $(OWN_LOG); \
 	exit $$status
+
+# Return wires: routed length over the shortest tree and the slack of every
+# return path, at global route and at sign-off, against the aim of routes of
+# known length. Fails only when a net or path cannot be measured.
+report-return-wires:
+	@status=0; for stage in grt final; do \
+	    RETURN_STAGE=$$stage $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/scripts/report_return_wires.tcl \
+	        RUN_LOG_NAME_STEM=return_wires_$$stage > /dev/null; \
+	    log=$(BUILD)/logs/return_wires_$$stage.log; \
+	    sed -n '/^report_return_wires: stage/,$$p' $$log; \
+	    grep -q '^report_return_wires: PASS' $$log || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
