@@ -213,7 +213,6 @@ foreach bit [lsort -integer [dict keys $pairs]] {
 }
 if {[llength $revision_cells]} {
     set distance [place_group [lmap {high low} $revision_cells {list $high $low}] $revision_x $revision_y]
-    foreach inst $revision_cells { $inst setDoNotTouch 1 }
     puts [format "Spares: %d metal revision tie pairs placed %.2f um from their target" \
         [dict size $pairs] [expr {$distance / $dbu}]]
 }
@@ -230,7 +229,7 @@ foreach {kind master count} $kinds {
 }
 
 # The flip-flops' D, SE and SI and the single-input gates take tie 0, the
-# other gates tie 1. The 34 logic inputs of a cluster on one tie would pass
+# other gates tie 1. The 43 logic inputs of a cluster on one tie would pass
 # the fanout bound of 32 that repair keeps.
 set first_tie {dff inv buf}
 
@@ -283,8 +282,11 @@ for {set row 0} {$row < $rows} {incr row} {
 # Supplies, protection and the placement list
 # ----------------------------------------------------------------------------
 # Supply pins join the rails before dont_touch, which forbids new
-# connections.
+# connections. The revision ties have been dont_touch since the
+# floorplan, so their flag is lifted for this.
+foreach inst $revision_cells { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $revision_cells { $inst setDoNotTouch 1 }
 foreach net $nets { $net setDoNotTouch 1 }
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -249,6 +249,25 @@ item reach [expr {$registers > 0 && $worst_um <= $reach_um}] \
         $registers $worst_um $reach_um $worst_name]
 
 # ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+# dont_touch keeps global_connect off a cell, so a cell flagged before it
+# ran has floating rails.
+set floating {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] && ![regexp {u_metal_bit_\d+[./]u_(high|low)$} $name]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        incr supply_pins
+        if {[$iterm getNet] eq "NULL"} { lappend floating "$name/[[$iterm getMTerm] getName]" }
+    }
+}
+item supplies [expr {$supply_pins > 0 && [llength $floating] == 0}] \
+    "[llength $floating] of $supply_pins supply pins of spares and revision ties on no net [lrange $floating 0 2]"
+
+# ----------------------------------------------------------------------------
 # Share of the placed standard cells
 # ----------------------------------------------------------------------------
 # Fill, taps, end caps and decaps are left out of the count. Spare gates

@@ -28,11 +28,13 @@ def main(path):
     sections = re.split(r"^=== (.+) ===$", text, flags=re.M)
     if len(sections) < 3:
         sys.exit(f"unit_cells: no module sections in {path}")
+    # Each parameter set of a module is a module of its own
     modules = {}
+    children = {}
     for head, body in zip(sections[1::2], sections[2::2]):
         if head == "design hierarchy":
             continue
-        name = base_name(head)
+        name = head.lstrip("\\")
         cells = 0
         flops = 0
         area = None
@@ -46,18 +48,14 @@ def main(path):
             match = re.search(r"Chip area for module '.*': ([0-9.]+)", line)
             if match:
                 area = float(match.group(1))
+            match = re.match(r"\s+(\d+)\s+-\s+(\S+)$", line)
+            if match and base_name(match.group(2)) in UNITS:
+                children.setdefault(name, []).append((match.group(2).lstrip("\\"), int(match.group(1))))
         if area is None:
             sys.exit(f"unit_cells: no area line for {head}")
         modules[name] = (cells, flops)
-    # Copies of each module under the top, from the submodule lines
-    children = {}
-    for head, body in zip(sections[1::2], sections[2::2]):
-        if head == "design hierarchy":
-            continue
-        for line in body.splitlines():
-            match = re.match(r"\s+(\d+)\s+-\s+(\S+)$", line)
-            if match and base_name(match.group(2)) in UNITS:
-                children.setdefault(base_name(head), []).append((base_name(match.group(2)), int(match.group(1))))
+
+    # Copies of each module under the top
     counts = {}
 
     def visit(name, copies):
@@ -66,16 +64,27 @@ def main(path):
             visit(child, copies * number)
 
     visit("tawny_mc", 1)
-    total_cells = 0
-    total_flops = 0
-    print(f"{'unit':<22}{'module':<20}{'copies':>7}{'cells':>9}{'flops':>8}{'total':>9}")
-    for name, (cells, flops) in sorted(modules.items(), key=lambda item: -item[1][0] * counts.get(item[0], 1)):
+
+    # Units over all their parameter sets
+    units = {}
+    for name, (cells, flops) in modules.items():
         copies = counts.get(name)
         if copies is None:
             sys.exit(f"unit_cells: no instance count for {name}")
-        total_cells += cells * copies
-        total_flops += flops * copies
-        print(f"{UNITS.get(name, name):<22}{name:<20}{copies:>7}{cells:>9}{flops:>8}{cells * copies:>9}")
+        unit = units.setdefault(base_name(name), {"copies": 0, "cells": 0, "flops": 0, "sizes": set()})
+        unit["copies"] += copies
+        unit["cells"] += cells * copies
+        unit["flops"] += flops * copies
+        unit["sizes"].add(cells)
+
+    total_cells = 0
+    total_flops = 0
+    print(f"{'unit':<22}{'module':<20}{'copies':>7}{'each':>9}{'flops':>8}{'cells':>9}")
+    for name, unit in sorted(units.items(), key=lambda item: -item[1]["cells"]):
+        total_cells += unit["cells"]
+        total_flops += unit["flops"]
+        each = str(unit["cells"] // unit["copies"]) if len(unit["sizes"]) == 1 else "mixed"
+        print(f"{UNITS.get(name, name):<22}{name:<20}{unit['copies']:>7}{each:>9}{unit['flops']:>8}{unit['cells']:>9}")
     print(f"{'total':<22}{'':<20}{'':>7}{'':>9}{total_flops:>8}{total_cells:>9}")
 
 
