@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth synth-units floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean report-return-wires FORCE
+.PHONY: all synth synth-units floorplan place cts grt route eco final signoff gp early check-floorplan picture ci clean report-return-wires report-port-hold FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -233,6 +233,19 @@ report-return-wires:
 	    sed -n '/^report_return_wires: stage/,$$p' $$log; \
 	    grep -q '^report_return_wires: PASS' $$log || status=1; \
 	done; exit $$status
+
+# Hold at FF of every input port on the tree stage's database and on the
+# final one, against the aim of +10 ps. Fails only when a stage cannot be
+# measured.
+report-port-hold:
+	@for stage in cts final; do \
+	    PORT_HOLD_STAGE=$$stage $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/scripts/report_port_hold.tcl \
+	        RUN_LOG_NAME_STEM=port_hold_$$stage > /dev/null; \
+	    log=$(BUILD)/logs/port_hold_$$stage.log; \
+	    sed -n '/^report_port_hold: stage/,$$p' $$log; \
+	    grep -q '^report_port_hold: PASS' $$log || exit 1; \
+	done; \
+	python3 scripts/compare_port_hold.py $(BUILD)/reports/port_hold_cts.txt $(BUILD)/reports/port_hold_final.txt 10
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -289,3 +289,11 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | and other port paths up to 25 ps.        |          | estimate against sign-off for every port   |                      |
    |     |                                          |          | path.                                      |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 43  | The floorplan sets dont_touch on the     | Serious  | The spare stage lifts the flag on the      | check-spares         |
+   |     | eight revision tie cells, and            |          | revision ties around its global_connect    | (supplies), seen to  |
+   |     | global_connect skips a dont_touch cell   |          | and sets it again. The spare check fails   | fail on the placed   |
+   |     | (ODB-0383). In the first release run of  |          | on any supply pin of a spare or a revision | database of the      |
+   |     | release 1.3 their 16 VDD and VSS pins    |          | tie that is on no net.                     | stopped run          |
+   |     | were on no net after placement, which    |          |                                            |                      |
+   |     | LVS and the power grid would not accept. |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -153,7 +153,7 @@ item [expr {[llength $unrouted] == 0}] \
 set over [lmap row $rows {expr {[lindex $row 5] > $excess_limit ? [lindex $row 0] : [continue]}}]
 # The bound is the aim of routes of known length, not a limit of the
 # specification: it is reported against its aim and fails nothing.
-puts [format "%-4s  length: %d nets more than %.2f um over the shortest tree (aim: none)" \
+puts [format "%-4s  length: %d nets more than %.2f um over the shortest tree (aim 0)" \
           [expr {[llength $over] == 0 ? "MET" : "MISS"}] [llength $over] $excess_limit]
 
 # ----------------------------------------------------------------------------
