@@ -278,7 +278,9 @@ bound from above.
 ======
 
 The block has 16 scan chains, which hold 15,288 scan cells (run V7):
-1,009 or 1,010 on each of chains 0 to 14 and 151 on chain 15.
+1,009 or 1,010 on each of chains 0 to 14 and 151 on chain 15. Release
+1.3 adds no register to the RTL, and its 144 spare flip-flops (section
+7.1) are on no chain.
 Chain 15 holds the APB-domain flip-flops and is shifted by ``clk_apb``,
 and chains 0 to 14 hold the core's and are shifted by ``clk_core``. In
 shift mode both clocks run at 10 ns (100 MHz), ``scan_en`` and
@@ -338,9 +340,14 @@ recorded in ``runs/``.
 The Liberty views are written one corner per session, from the functional
 constraints without ``set_driving_cell``, ``set_load`` and port delays, so
 that no driver delay enters the arcs and the chip times its own drivers.
-The views and their checks were built from the final database of run V7.
-The results are recorded in ``runs/``, and the sign-off state of the
-block is stated in the README.
+The views of release 1.2 and their checks were built from the final
+database of run V7. Release 1.3 is not yet signed off, and its views are
+built from the final database of its release run once one passes. Apart
+from the REVISION register, release 1.3 keeps the function, clocks,
+outline and pin map of release 1.2, and the figures in these notes that
+name run V7 were measured on release 1.2. The results are
+recorded in ``runs/``, and the sign-off state of the block is stated in
+the README.
 
 6.2 What the models leave out
 -----------------------------
@@ -356,3 +363,160 @@ The models leave out or approximate the points below:
 * In the Liberty check on the final database of run V7, every setup, hold
   and clock-to-output arc matched the block within 3.0 ps at SS, TT and
   FF, against a limit of 10 ps.
+
+7 Spare cells, revision register and metal-only changes
+=======================================================
+
+Release 1.3 carries spare cells, so that a logic fault can be fixed in
+metal alone, and a REVISION register that tells firmware which layout it
+runs on.
+
+7.1 Spare cells
+---------------
+
+The spares sit in 48 clusters on a grid of 6 columns and 8 rows, which
+divides the core (149.850 x 190.890 um) into rectangles of 24.975 x
+23.861 um. Each cluster is placed at the middle of its rectangle, or at
+the nearest free place when that falls on an SRAM or its 1 um halo, and
+sign-off holds every register within 30 um (Manhattan) of a spare
+flip-flop. A cluster contains the cells below, the gates all LVT
+(*Tawny-MC block specification*, section 7.5).
+
+.. table:: Spare cluster
+
+   ========================  =====  =======  ==========================================
+   Cell                      Count  Output   Use
+   ========================  =====  =======  ==========================================
+   ``SDFHx1_ASAP7_75t_L``    3      QN high  Flip-flop, scan multiplexer usable before D
+   ``NAND2x1_ASAP7_75t_L``   3      high
+   ``NOR2x1_ASAP7_75t_L``    3      high
+   ``INVx1_ASAP7_75t_L``     4      high     Also the source of a constant high
+   ``BUFx2_ASAP7_75t_L``     2      low
+   ``AO22x1_ASAP7_75t_L``    2      low      Multiplexer with a spare inverter, or AND
+   ``XOR2x1_ASAP7_75t_L``    1      low
+   ``AOI21x1_ASAP7_75t_L``   1      high
+   ``OAI21x1_ASAP7_75t_L``   1      high
+   ``TIELOx1_ASAP7_75t_R``   2      low      Ties the inputs of the cluster
+   ========================  =====  =======  ==========================================
+
+The 48 clusters hold 960 spare gates, 144 of them flip-flops, and 96 tie
+cells, 1,056 cells in all. Every spare input is tied low through a tie
+cell of its cluster, never to a rail, so a fix cuts a short tie wire. The
+first tie cell drives D, SE and SI of the flip-flops and the inverter and
+buffer inputs (15 inputs), the second the other 28. Spare outputs have no
+net.
+
+A spare is named ``spare_c<col>_r<row>_<kind>_<n>``, with the column 0 to
+5 counted from the west, the row 0 to 7 from the south and the kind one of
+``dff``, ``nand2``, ``nor2``, ``inv``, ``buf``, ``ao22``, ``xor2``,
+``aoi21`` and ``oai21``. Tie cells are ``spare_c<col>_r<row>_tie_<n>``
+and drive the nets ``spare_c<col>_r<row>_lo_<n>``. ``get_cells spare_*``
+finds every spare in OpenSTA, ``spare_c2_r5_*`` one cluster and
+``spare_*_dff_*`` the flip-flops, and the same patterns match instance
+names in the database.
+
+The CLK pin of each spare flip-flop hangs on a leaf net of ``clk_core``'s
+tree like any register, so the tree is built and timed with these sinks
+and a fix that uses one needs no clock change. SE and SI are tied, so the
+spare flip-flops are on no scan chain and the chains keep their order. A
+spare flip-flop has no reset, and a register with an asynchronous clear
+cannot be made in metal. The spares are placed FIRM with ``dont_touch``
+before global placement, except that the flip-flops get ``dont_touch`` at
+the end of the tree stage. Every later stage keeps their master, place
+and tie connections. Utilization and power reports list them apart, as
+spare. On the sustained workload they take 0.19 mW, all of it in the
+clock pins of the spare flip-flops (run V8).
+A fix through a spare 30 um away costs 59 to 94 ps at SS against a direct
+connection (*Tawny-MC block specification*, section 10.3).
+
+7.2 REVISION register
+---------------------
+
+REVISION (*Tawny-MC interface specification*, section 9) identifies the
+layout. It is read-only, and a write completes without error and changes
+nothing. Its fields are listed below.
+
+.. table:: REVISION at 0x01C
+
+   =====  ===============  ===========  ============================================
+   Bits   Field            Release 1.3  Source
+   =====  ===============  ===========  ============================================
+   31:16  Unused           0x0000       Reads 0
+   15:12  RELEASE, major   0x1          Constant of the RTL
+   11:8   RELEASE, minor   0x3          Constant of the RTL
+   7:4    Unused           0x0          Reads 0
+   3:0    METAL            0x0          Tie pair ``u_apb_regs.u_metal_bit_<bit>``
+   =====  ===============  ===========  ============================================
+
+RELEASE is the all-layer release and METAL the metal revision, 0 in the
+all-layer release, so release 1.3 reads 0x00001300 and its metal revision
+n reads 0x00001300 + n. Each METAL bit has a TIEHIx1 (``u_high``) and a
+TIELOx1 (``u_low``) side by side near the APB pins, and its net is
+connected to the cell of its value. Firmware reads REVISION with one APB
+read at 0x01C. The value is formed in the APB domain and does not pass
+the status handshake, so it is valid once ``rst_apb_n`` is released, also
+while the core is in reset.
+
+7.3 Metal-only change
+---------------------
+
+A metal-only change alters the layers M1 to M7 and V1 to V6 alone. It
+adds, removes, moves, resizes or swaps no cell, so the base layers, the
+pins, their order and the outline stay those of the release, and the SoC
+takes new GDS, netlist, SPEF and Liberty views of the same footprint. A
+change named ``<name>`` starts from the routed and signed-off database of
+the release. Its change list ``eco/<name>/changes.tcl`` is read by
+``flow/metal_eco.tcl``, and patches beside it give the RTL and the
+testbench the same function (``rtl.patch`` and ``tb.patch`` for metal
+revision 1). The change list uses the commands below.
+
+.. table:: Commands of a change list
+
+   ========================================  ================================================================
+   Command                                   Effect
+   ========================================  ================================================================
+   ``metal_tie <wrapper> high|low``          Connects a tie pair's bit to its TIEHIx1 or TIELOx1 cell
+   ``metal_connect <instance> <pin> <net>``  Moves a pin to a net of the base, but no output onto a driven net
+   ``metal_cut <instance> <pin>``            Takes a pin off its net
+   ========================================  ================================================================
+
+Only the touched nets are routed again, and a neighbour net that the
+router moves is listed in ``reports/6_0_metal_nets.rpt``. The stage stops
+on a routing violation or on any cell that differs from the base. The
+commands create no net, so a fix that needs one, such as a spare gate put
+into a path, creates it in the change list first. The metal field of
+REVISION is set by one ``metal_tie`` for each bit that changes, with
+``METAL_REVISION`` in ``rtl/tmc_apb_regs.v`` and ``EXPECTED_METAL`` in
+``tb/tawny_mc_tb.sv`` patched to match. Metal revision 1 moves bit 0 from
+its TIELOx1 to its TIEHIx1 cell, and so reads 0x00001301, with the single
+line ``metal_tie u_apb_regs.u_metal_bit_0 high``.
+
+The targets of ``flow/metal.mk`` take the change from ``METAL_ECO``
+(default ``metal_rev1``), write into ``METAL_BUILD`` (``build/metal``) and
+read the base from ``METAL_BASE`` (``build/flow/results/6_final.odb``,
+with its SDC and ``scan_chains.txt`` beside it). ``metal-sources`` patches
+copies of the sources, ``metal-synth`` synthesizes them, ``metal-eco``
+applies the change list to a copy of the base, ``metal-final`` writes the
+netlist, SPEF and GDS and ``metal-views`` the views. ``metal`` runs these
+stages, and ``metal-signoff`` then runs ``signoff`` with
+``metal-own-checks`` (the project's own checks). After the base is signed
+off, metal revision 1 is made as below.
+
+::
+
+   make signoff
+   make metal METAL_ECO=metal_rev1
+   make metal-signoff METAL_ECO=metal_rev1
+
+Each change is signed off against ``signoff/tawny_mc_<name>.toml``. That
+of metal revision 1 holds the locked limits and names the metal build's
+files. ``equiv`` compares its final netlist with the synthesis of the
+patched RTL, and the testbench expects the new METAL. Its ``[frozen]``
+table starts from ``build/flow/results/6_final.odb``, lets M1 to M7 and V1
+to V6 differ, and keeps ``base_layers``, ``pins``, ``pin_order`` and
+``outline``. A change with other values of ``METAL_BUILD`` or
+``METAL_BASE`` needs a configuration that names the same paths. Metal
+revision 1 qualifies the procedure on the database of release 1.3 and is
+not released. That qualification, a whole sign-off run of metal revision
+1 on the signed-off database of release 1.3, is still open, since release
+1.3 is not yet signed off (README).

@@ -374,8 +374,16 @@ the path from ``scan_in[5]`` to the scan pin of ``u_ref_capture.stale_q``
 ended at +6.5 ps at sign-off. The release run reports the tree-stage
 estimate against sign-off for every port path.
 
-The return wires get routes of a known length. Global routing guides each
-of the 265 bits along a straight run on its pin's layer from the
-``ref_in`` pin to its pass-through register at mid-width, with the drop to
-the cell, and on to its ``ref_out`` pin on the east edge. The spread of
-their lengths and slacks is reported at global routing and at sign-off.
+The return wires keep the global router's routes in release 1.3. A trial
+gave each of the 265 bits a straight global route on its pin's layer from
+the ``ref_in`` pin to its pass-through register and on to its ``ref_out``
+pin, with reduced capacity on M2, M4 and M6 for the other nets. On run
+V7's global-route database it halved the nets more than 9.5 um over their
+shortest tree (360 against 653), but the output setup of the return paths
+fell from +55.3 to +13.0 ps and their input hold at FF from +13.4 to +3.0
+ps, and in a flow run with it the parasitic estimate found eight pins
+without a route (EST-0026). The trial was not taken into the flow, and its
+logs were not kept. The spread
+of the return wires' lengths over their shortest tree and of their slacks
+is reported at global routing and at sign-off (``make
+report-return-wires``), and routes of a known length stay open.

@@ -34,6 +34,11 @@ export TMC_CLOCK_WINDOW = 45
 # their own gate (flow/cts_post.tcl, ps at SS)
 export TMC_CLOCK_LATE = 10
 
+# Port registers further than this from their mean clock arrival move to
+# another leaf net in the routed ECO (flow/eco.tcl, ps at SS, extracted).
+# Sign-off allows 5% of the period, 47.15 ps.
+export TMC_PORT_WINDOW = 35
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -129,6 +129,153 @@ foreach entry $inner {
 }
 close $out
 puts "ECO: [llength $moves] of [llength $inner] registers on inner tree nets to move to leaf nets"
+
+# ----------------------------------------------------------------------------
+# Port registers outside the clock window
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean clock arrival. The spare flip-flops changed the tree of
+# release 1.3, and in its first release run one port register,
+# u_fetch_gen.quiet_count[11], arrived 52.1 ps after the mean at SS. A
+# port register further than TMC_PORT_WINDOW from the mean (extracted, SS)
+# moves to a leaf net of its own gate within 40 um whose median arrival
+# lies 5 ps inside the window, the one nearest its own arrival whose move
+# leaves the four slacks of the register at least 3 ps (moved 52 ps to the
+# mean, it would have broken the hold of the paths it launches).
+# Registers that capture from a data input or launch to an output,
+# through combinational cells
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {block} {
+    set found [dict create]
+    set seen  [dict create]
+    set nets  {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk_|rst_|inst_id|scan_|test_mode)} $name]} continue
+        if {[$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                dict set found [$inst getName] $inst
+            } elseif {![[$inst getMaster] isSequential]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                dict set found [$inst getName] $inst
+            } elseif {![[$inst getMaster] isSequential]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set port_arrivals [dict create]
+foreach inst [port_registers $block] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        if {![dict exists $leaves [net_domain [$iterm getNet]]]} continue
+        set arrival [balance_arrival $iterm]
+        if {$arrival ne ""} { dict set port_arrivals [balance_tree_pins $iterm] [list $iterm $arrival] }
+    }
+}
+set port_window [expr {$::env(TMC_PORT_WINDOW)}]
+set port_mean 0.0
+dict for {name entry} $port_arrivals { set port_mean [expr {$port_mean + [lindex $entry 1]}] }
+set port_mean [expr {[dict size $port_arrivals] ? $port_mean / [dict size $port_arrivals] : 0.0}]
+set out [open $report a]
+puts $out [format "port registers: %d on clk_core trees, mean %.1f ps at SS, window %.1f ps" \
+    [dict size $port_arrivals] $port_mean $port_window]
+set port_moves 0
+dict for {name entry} $port_arrivals {
+    lassign $entry iterm before
+    if {abs($before - $port_mean) <= $port_window} continue
+    set inst [$iterm getInst]
+    set old  [$iterm getNet]
+    if {[$inst isDoNotTouch]} {
+        puts $out [format "  %s at %.1f ps: dont_touch, left" $name $before]
+        continue
+    }
+    lassign [$iterm getAvgXY] found x0 y0
+    set candidates {}
+    set domain [net_domain $old]
+    if {[dict exists $leaves $domain]} {
+        dict for {net_name leaf} [dict get $leaves $domain] {
+            lassign $leaf net median slew
+            if {$net_name eq [$old getName] || $slew > $::env(TMC_CLOCK_SLEW_SS) - 5.0} continue
+            if {abs($median - $port_mean) > $port_window - 5.0} continue
+            set box [$net getTermBBox]
+            set dx [expr {max(0, [$box xMin] - $x0, $x0 - [$box xMax])}]
+            set dy [expr {max(0, [$box yMin] - $y0, $y0 - [$box yMax])}]
+            if {double($dx + $dy) / $dbu > 40} continue
+            lappend candidates [list $net $median [expr {abs($median - $before)}]]
+        }
+    }
+
+    # The smallest move into the window that keeps every slack
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+    set setup_in  [worst_slack max -to $inputs]
+    set hold_in   [worst_slack min -to $inputs]
+    set setup_out [worst_slack max -from [get_pins $name]]
+    set hold_out  [worst_slack min -from [get_pins $name]]
+    set best ""
+    foreach candidate [lsort -real -index 2 $candidates] {
+        lassign $candidate net median
+        set shift [expr {($median - $before) * 1e-12}]
+        set slacks [list [expr {$setup_in + $shift}] [expr {$hold_in - $shift}] \
+                         [expr {$setup_out - $shift}] [expr {$hold_out + $shift}]]
+        if {[tcl::mathfunc::min {*}$slacks] >= 3e-12} {
+            set best $net
+            set best_arrival $median
+            break
+        }
+    }
+    if {$best eq ""} {
+        puts $out [format "  %s on %s at %.1f ps: %d leaf nets in the window within 40 um, none keeps setup and hold (%s ps before); left" \
+            $name [$old getName] $before [llength $candidates] \
+            [join [lmap slack [list $setup_in $hold_in $setup_out $hold_out] {format %.1f [expr {$slack * 1e12}]}] " "]]
+        continue
+    }
+    lappend moves [list [$inst getName] [[$iterm getMTerm] getName] [$best getName]]
+    incr port_moves
+    puts $out [format "  %s from %s (%.1f ps) to %s (%.1f ps), setup and hold after %s ps" \
+        $name [$old getName] $before [$best getName] $best_arrival \
+        [join [lmap slack $slacks {format %.1f [expr {$slack * 1e12}]}] " "]]
+}
+close $out
+puts "ECO: $port_moves of [dict size $port_arrivals] port registers moved toward the mean clock arrival"
+if {[dict size $port_arrivals] == 0} { error "eco.tcl: no port register found" }
 set stream [open $::env(OBJECTS_DIR)/5_4_eco_clock.txt w]
 foreach move $moves { puts $stream [join $move " "] }
 close $stream

@@ -78,9 +78,14 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_BASE) $(METAL_DIR)/changes.tcl flow/metal
 	mkdir -p $(METAL_RESULTS)
 	cp $(METAL_BASE) $(METAL_RESULTS)/6_0_base.odb
 	cp $(basename $(METAL_BASE)).sdc $(METAL_RESULTS)/6_0_base.sdc
-	METAL_CHANGES=$(abspath $(METAL_DIR))/changes.tcl \
-	    $(call metal_orfs,$(BACKEND),$(METAL_BUILD),$(METAL_RESULTS)) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal
+	rm -f $(METAL_BUILD)/objects/6_0_metal_reroute.txt
+	for attempt in 1 2 3 4; do \
+	    METAL_CHANGES=$(abspath $(METAL_DIR))/changes.tcl \
+	        $(call metal_orfs,$(BACKEND),$(METAL_BUILD),$(METAL_RESULTS)) \
+	        run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_$$attempt; \
+	    [ -f $@ ] && break; \
+	    grep -q 'pins without an access point' $(METAL_BUILD)/logs/6_0_metal_$$attempt.log || exit 1; \
+	done
 	test -f $@
 
 metal-eco: $(METAL_RESULTS)/6_1_fill.odb

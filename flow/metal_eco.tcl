@@ -199,12 +199,52 @@ foreach name $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# On a routed database the router can stop on a pin of an untouched net
+# that finds no access point among the wires around it (DRT-1231). The
+# nets of such pins, listed by an earlier attempt, lose their wires too
+# and are routed again; flow/metal.mk runs the stage again after a stop.
+set reroute_file $::env(OBJECTS_DIR)/6_0_metal_reroute.txt
+set rerouted {}
+if {[file exists $reroute_file]} {
+    set stream [open $reroute_file]
+    set rerouted [lsort -unique [split [string trim [read $stream]] "\n"]]
+    close $stream
+}
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "metal ECO: net $name of $reroute_file is gone" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "Metal ECO: [llength $rerouted] untouched nets routed again for pin access"
 global_route -end_incremental
 
 set args {}
 append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$args -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1
+set route_log $::env(REPORTS_DIR)/6_0_metal_route.log
+if {[catch {tee -file $route_log detailed_route {*}$args \
+                -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1} message]} {
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set found 0
+    foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "metal ECO: no net for $inst_name/$pin_name of DRT-1231"
+        }
+        set stream [open $reroute_file a]
+        puts $stream [[[$inst findITerm $pin_name] getNet] getName]
+        close $stream
+        incr found
+    }
+    if {$found == 0} { error "metal ECO: detailed routing stopped, $message" }
+    puts "Metal ECO: $found pins without an access point, their nets added to $reroute_file"
+    exit 3
+}
 
 # Kept for inspection, since the routing takes most of the stage's time
 write_db $::env(RESULTS_DIR)/6_0_metal_routed.odb
@@ -227,12 +267,16 @@ foreach name $touched {
     if {$pins > 1 && [$net getWire] eq "NULL"} { error "metal ECO: $name is not routed" }
     puts [format "Metal ECO: %-40s %3d pins" $name $pins]
 }
+foreach name $rerouted {
+    if {[[$block findNet $name] getWire] eq "NULL"} { error "metal ECO: $name is not routed" }
+}
 
 # The router may move a neighbour's wire to clear a violation. That is
 # still a metal-only change, so such nets are listed, not refused.
 set stream [open $::env(REPORTS_DIR)/6_0_metal_nets.rpt w]
-foreach name $touched { puts $stream "changed $name" }
-foreach name $others  { puts $stream "neighbour $name" }
+foreach name $touched  { puts $stream "changed $name" }
+foreach name $rerouted { puts $stream "pin access $name" }
+foreach name $others   { if {$name ni $rerouted} { puts $stream "neighbour $name" } }
 close $stream
 puts "Metal ECO: [llength $others] other nets routed again"
 

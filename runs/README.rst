@@ -49,11 +49,19 @@ clock tree use ideal clocks.
    V7   02299a3   clock tree    -0.4       -0.7        +11.5 FF    n/a       n/a        n/a            V7_release_1_2.rst
    V7   02299a3   global route  -0.5       -0.7        +11.7 FF    0         n/a        n/a            V7_release_1_2.rst
    V7   02299a3   sign-off      +10.5      0           +6.5 FF     0         0          12,715 cells   V7_release_1_2.rst
+   F3   2335cfc   synthesis     n/a        n/a         n/a         n/a       n/a        73,634 cells   F3_rtl_freeze_release_1_3.rst
+   V8a  de6606e   placement     stopped    stopped     stopped     n/a       n/a        n/a            V8_release_1_3_attempt.rst
+   V8   4993535   clock tree    -1.8       -5.0        +11.8 FF    n/a       n/a        n/a            V8_release_1_3_attempt.rst
+   V8   4993535   global route  +0.1       0           +11.4 FF    0         n/a        n/a            V8_release_1_3_attempt.rst
+   V8   4993535   sign-off      +12.0      0           +8.8 FF     0         0          12,885 cells   V8_release_1_3_attempt.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
-Rows A1 and F2 give cell counts instead: A1 from the hierarchical
-synthesis of release 1.1, F2 from the flow's synthesis of release 1.2.
+Rows A1, F2 and F3 give cell counts instead: A1 from the hierarchical
+synthesis of release 1.1, F2 and F3 from the flow's synthesis of releases
+1.2 and 1.3. Run V8a was stopped in placement for the revision ties'
+floating supply pins, and run V8 ended in ``SIGNOFF FAIL`` on the port
+registers' clock window.
 From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that

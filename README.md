@@ -19,7 +19,8 @@ bottom centre.
 
 ## Status
 
-Release 1.2 is signed off. Its release run V7, one `make signoff` from a
+Release 1.2 is signed off, and it stays the signed-off release while
+release 1.3 is not (see below). Its release run V7, one `make signoff` from a
 clean checkout laid out as CI lays it out, with an empty `build/` and the
 Makefile's 12 threads, ended in `SIGNOFF PASS` (28 checks passed, none
 open), and every one of the project's own checks passed. The run started
@@ -121,6 +122,59 @@ height over width 1.270 (run F1). With fewer cells, release 1.2 starts at
 47.9% in it; the floorplan and utilization checks hold the core to the
 frozen size and the start to at most 53%.
 
+## Release 1.3, not signed off
+
+Release 1.3 is the base release that takes metal-only changes. It adds a
+read-only REVISION register at 0x01C, whose metal field comes from four
+tie pairs (commit 2335cfc, RTL freeze in run F3), 1,056 spare cells in 48
+clusters placed by a flow stage of their own before global placement,
+and a scripted metal-only change stage (`make metal`, `make
+metal-signoff`) with the change list of metal revision 1 in
+`eco/metal_rev1/` (*Tawny-MC block specification*, sections 7.5 and 7.6;
+integration notes, section 7). The function apart from REVISION, the
+clock, the outline and the pin map are those of release 1.2.
+
+Its first release run, V8 at commit 4993535 (a clean clone, an empty
+`build/` and HOME, 12 threads, one commit throughout), ended in
+`SIGNOFF FAIL`, so `signoff run --release` was not run. Sign-off's `clocks` check found one port register,
+`u_fetch_gen.quiet_count[11]`, 52.1 ps from the port registers' mean
+clock arrival at SS against 47.15 ps, and the own check `check-clock`
+found 88.4 ps of skew over the sinks at SS against 80 ps. Every other
+sign-off check and own check passed. The tree of that run was built with
+the spare flip-flops among its sinks, and its insertion at SS went from
+320.3 ps (run V7) to 346.3 ps. Building the tree without the spare
+flip-flops gave the same estimate, so they are not the cause, and the
+cause of the later routed tree is not found yet. The routed ECO now moves
+a port register that lies outside the window (run V8, section 6); no
+release run has been made with that change.
+
+| Figure | Release 1.2 (V7, 02299a3) | Release 1.3 candidate (V8, 4993535) |
+|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (clocks: port register window) |
+| Cells after synthesis | 73,170 | 73,626 |
+| Placed standard cells, with spares | 81,532 | 83,063 |
+| Placed standard cells, without spares | 81,532 | 82,007 |
+| Power on the workload | 46.5 mW | 47.1 mW (spares 0.19 mW) |
+| Setup SS, hold FF | +10.5 ps, +6.5 ps | +12.0 ps, +8.8 ps |
+| Input ports' hold at FF, worst | +6.5 ps (`scan_in[5]`) | +11.4 ps (`ref_in_data[250]`) |
+| Insertion SS, skew SS (`check-clock`) | 320.3 ps, 55.7 ps | 346.3 ps, 88.4 ps (limit 80) |
+| Starting utilization | 47.9% | 48.4% |
+| Return wires over their shortest tree | not measured | median 0.2 um, max 130.5 um, 474 of 2,307 nets over 9.17 um |
+| Return paths, worst setup SS and hold FF | not measured | +26.3 ps, +11.4 ps |
+| Pins against release 1.2 | | size and all 902 pins equal |
+
+The metal-only stage has not yet been qualified by a whole sign-off run
+on a signed-off database of release 1.3. Open items of release 1.3:
+
+| Item | State | Best figure and what limits it |
+|---|---|---|
+| Sign-off of release 1.3 | open | run V8: `clocks` fails on one port register, 52.1 ps from the mean (47.15) |
+| Clock skew over the sinks at SS | open | 88.4 ps against 80 (run V8); the routed tree arrives later than its estimate, cause not found |
+| Clock insertion at SS, aim 330 ps | open | 346.3 ps (run V8) |
+| Hold at FF, aim +10 ps | open | +8.8 ps on an internal scan path; every input at least +11.4 ps (run V8) |
+| Return wires of a known length | open | straight global routes cost the outputs' setup in a trial; the spread is reported (run V8, section 5) |
+| Metal-only stage qualified by a whole sign-off run | open | not yet run to its end on a release 1.3 database |
+
 ## Release 1.2
 
 Release 1.2 is the layout of run V7 at commit 02299a3, signed off by the
@@ -132,6 +186,14 @@ sign-off configuration with the locked limits and the release's goals, the
 project's own checks, the hand-off views that `make views` builds (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and the integration
 notes (`doc/integration.rst`, with run V7's figures).
+
+Release 1.2 is rebuilt from its own commit: a clean clone checked out at
+02299a3, with `build/` empty or a link to an empty folder, and
+`make signoff` at the Makefile's 12 threads. A clean clone of 947e085,
+which changes only documents after 02299a3, laid out so ran every stage
+in 1 h 54 min (30.6 GB at most) and gave run V7's figures to the last
+digit. `make views` in that clone then writes the release's LEF, against
+which `make compare-pins OLD_LEF=...` compares a later release.
 
 ## Release 1.1
 
@@ -155,7 +217,8 @@ off because the clock insertion and skew at SS missed.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Flow settings and Tcl for synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS |
 | `scripts/` | Floorplan and scan check, the project's own sign-off checks, layout pictures |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations (the block and metal revision 1) and the locked limits |
+| `eco/` | Change lists and RTL and bench patches of metal-only changes |
 | `doc/` | Specification, interface, unit description, integration notes, review table, test plan |
 | `runs/` | Table of runs and the record of each run that decided something |
 
@@ -195,11 +258,15 @@ repeats exactly only at the same count. Other targets:
 | `make check-floorplan` | Floorplan and scan targets held to the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree with repair, global route, detailed route with the ECO stage, GDS |
 | `make signoff` | GDS from a clean checkout, then `signoff run` and the project's own checks |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, hand-off views with the Liberty and abutment checks |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, RTL against the netlist under the testbench, utilization, clock insertion and skew, SLVT share, spare cells, hand-off views with the Liberty and abutment checks |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make eco` | ECO stages on the routed database: Vt swaps for the slew limit and for hold at FF, then the split of nets still over the slew limit with incremental routing |
+| `make eco` | ECO stages on the routed database: Vt swaps for the slew limit and for hold at FF, clock moves of registers on inner tree nets and of port registers outside the clock window, then the split of nets still over the slew limit with incremental routing |
 | `make compare-pins OLD_LEF=...` | Size and every pin of the built LEF view against another release's |
 | `make picture` | Density picture of the placed database |
+| `make check-spares` | Spare clusters and revision ties on the latest database against the spare stage's list |
+| `make report-port-hold` | Hold at FF of every input on the tree stage's and the final database |
+| `make report-return-wires` | Return wires' routed length over their shortest tree and the return paths' slack, at global route and final |
+| `make metal`, `make metal-signoff` | Metal-only change `METAL_ECO` (default `metal_rev1`) on the routed base, in `build/metal`, and its sign-off |
 | `python3 model/gen_cases.py` | Rewrites the locked cases in `tests/cases/` |
 | `python3 model/gen_extra_cases.py` | Rewrites the corner cases in `tests/cases/` |
 | `python3 scripts/unit_power.py --power ... --report ...` | Sign-off's workload power split by unit and kind |
