@@ -224,8 +224,9 @@ set args {}
 append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set route_log $::env(REPORTS_DIR)/6_0_metal_route.log
-if {[catch {tee -file $route_log detailed_route {*}$args \
-                -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1} message]} {
+set route_command [list detailed_route {*}$args \
+                       -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
     set stream [open $route_log]
     set text [read $stream]
     close $stream
