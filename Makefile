@@ -177,8 +177,12 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 # touched nets are routed again (flow/eco_route.tcl, run R3)
 $(eval $(call stamp,5_5_eco_route,$(RESULTS)/5_4_eco.odb $(BACKEND_FILES) flow/route.mk flow/eco_route.tcl))
 $(RESULTS)/5_5_eco_route.odb: $(STAMPS)/5_5_eco_route.sum
-	rm -f $@
-	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	rm -f $@ $(BUILD)/objects/5_5_eco_reroute.txt
+	for attempt in 1 2 3 4; do \
+	    $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt; \
+	    [ -f $@ ] && break; \
+	    grep -q 'pins without an access point' $(BUILD)/logs/5_5_eco_route_$$attempt.log || exit 1; \
+	done
 	test -f $@
 
 eco: $(RESULTS)/5_5_eco_route.odb

@@ -297,3 +297,12 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | were on no net after placement, which    |          |                                            |                      |
    |     | LVS and the power grid would not accept. |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 44  | Detailed routing on the routed base      | Serious  | The metal stage and the routed ECO catch   | Metal revision 1 on  |
+   |     | stopped with DRT-1231 on a pin of an     |          | the stop, read the pins from the router's  | run V8's database    |
+   |     | untouched net                            |          | log, add their nets to a list and run      | (second attempt      |
+   |     | (u_apb_regs.snap_stale[1]/SE, on the     |          | again with those nets' wires removed too,  | routed)              |
+   |     | scan enable tree), both in metal         |          | at most four attempts. A stop for any      |                      |
+   |     | revision 1 and in the routed ECO after   |          | other reason still fails the stage.        |                      |
+   |     | one clock move on run V8's database, so  |          |                                            |                      |
+   |     | neither could write its database.        |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

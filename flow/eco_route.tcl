@@ -143,12 +143,53 @@ foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# The router can stop on a pin of an untouched net that finds no access
+# point among the wires around it (DRT-1231; run V8's routed database,
+# u_apb_regs.snap_stale[1]/SE, after one clock move). The nets of such
+# pins, listed by an earlier attempt, lose their wires too, and the
+# Makefile runs the stage again after a stop.
+set reroute_file $::env(OBJECTS_DIR)/5_5_eco_reroute.txt
+set rerouted 0
+if {[file exists $reroute_file]} {
+    set stream [open $reroute_file]
+    foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_route.tcl: net $name of $reroute_file is gone" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    close $stream
+}
+puts "ECO route: $rerouted untouched nets routed again for pin access"
 global_route -end_incremental
 
 set args {}
 append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$args -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1
+set route_log $::env(REPORTS_DIR)/5_5_eco_route.log
+set route_command [list detailed_route {*}$args \
+                       -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set found 0
+    foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "eco_route.tcl: no net for $inst_name/$pin_name of DRT-1231"
+        }
+        set stream [open $reroute_file a]
+        puts $stream [[[$inst findITerm $pin_name] getNet] getName]
+        close $stream
+        incr found
+    }
+    if {$found == 0} { error "eco_route.tcl: detailed routing stopped, $message" }
+    puts "ECO route: $found pins without an access point, their nets added to $reroute_file"
+    exit 3
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

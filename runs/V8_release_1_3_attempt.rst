@@ -224,3 +224,14 @@ this run's routed database it found 1,033 port registers on ``clk_core``
 +189.7, +45.7, +239.7 and +23.4 ps. A move straight to the mean would have
 left the hold of the paths that it launches at -5.4 ps. The change has
 not been through a full run.
+
+With that move applied to a copy of this run's routed database, the
+routing ECO stopped in detailed routing with DRT-1231 on
+``u_apb_regs.snap_stale[1]/SE``, a pin of the untouched scan enable tree,
+and metal revision 1 stopped on the same pin (run Q1). Both stages now
+list the nets of such pins from the router's log and run again with
+those nets' wires removed too (review row 44). The second attempt of
+metal revision 1 got past pin access this way; the routing ECO's second
+attempt was stopped before it ran, to leave memory to the metal stage,
+so the ECO with its port register move has not yet reached a routed
+database.
