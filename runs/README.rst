@@ -54,6 +54,7 @@ clock tree use ideal clocks.
    V8   4993535   clock tree    -1.8       -5.0        +11.8 FF    n/a       n/a        n/a            V8_release_1_3_attempt.rst
    V8   4993535   global route  +0.1       0           +11.4 FF    0         n/a        n/a            V8_release_1_3_attempt.rst
    V8   4993535   sign-off      +12.0      0           +8.8 FF     0         0          12,885 cells   V8_release_1_3_attempt.rst
+   Q1   711f4c8   metal change  n/a        n/a         n/a         n/a       running    n/a            Q1_metal_rev1_trial.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
