@@ -245,7 +245,9 @@ checks run beside the flow, on 9 threads, and the flow on 6. A clean
 clone of commit ad8ad62 with an empty HOME passed `.ci/run` in 13.9
 minutes with these counts on an otherwise idle machine, and one of
 02299a3 in 15.8 minutes on 3 and 3 threads beside the detailed routing of
-run V7. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
+run V7. A clean clone of 711f4c8, which adds the spare stage to the
+placement that CI runs, passed in 47.7 minutes on 3 and 3 threads at low
+priority beside the 12-thread detailed routing of run Q1. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
 repeats exactly only at the same count. Other targets:
 
 | Target | Result |
