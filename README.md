@@ -136,15 +136,20 @@ clock, the outline and the pin map are those of release 1.2.
 
 Its first release run, V8 at commit 4993535 (a clean clone, an empty
 `build/` and HOME, 12 threads, one commit throughout), ended in
-`SIGNOFF FAIL`, so `signoff run --release` was not run. Sign-off's `clocks` check found one port register,
+`SIGNOFF FAIL`, so `signoff run --release` was not run. Sign-off's
+`clocks` check found one port register,
 `u_fetch_gen.quiet_count[11]`, 52.1 ps from the port registers' mean
 clock arrival at SS against 47.15 ps, and the own check `check-clock`
 found 88.4 ps of skew over the sinks at SS against 80 ps. Every other
 sign-off check and own check passed. The tree of that run was built with
 the spare flip-flops among its sinks, and its insertion at SS went from
 320.3 ps (run V7) to 346.3 ps. Building the tree without the spare
-flip-flops gave the same estimate, so they are not the cause, and the
-cause of the later routed tree is not found yet. The routed ECO now moves
+flip-flops gave the same estimate, so they are not the cause. The latest
+sinks and the late port register hang below one branch of the register
+tree whose buffers sit under the return band, routed 220.9 um for a
+bounding box of 87.3 um, and they arrive 19 to 42 ps later than
+estimated while the median sink arrives 21.5 ps earlier; that detour is
+the leading suspect, not yet confirmed. The routed ECO now moves
 a port register that lies outside the window (run V8, section 6); no
 release run has been made with that change.
 
