@@ -512,9 +512,10 @@ Each change is signed off against ``signoff/tawny_mc_<name>.toml``. That
 of metal revision 1 holds the locked limits and names the metal build's
 files. ``equiv`` compares its final netlist with the synthesis of the
 patched RTL, and the testbench expects the new METAL. Its ``[frozen]``
-table starts from ``build/flow/results/6_final.odb``, lets M1 to M7 and V1
-to V6 differ, and keeps ``base_layers``, ``pins``, ``pin_order`` and
-``outline``. A change with other values of ``METAL_BUILD`` or
+table starts from ``build/flow/results/6_final.odb``, keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and lists M8,
+M9, V7 and V8 as layers that must not change, so that only M1 to M7 and
+V1 to V6 may differ. A change with other values of ``METAL_BUILD`` or
 ``METAL_BASE`` needs a configuration that names the same paths. Metal
 revision 1 qualifies the procedure on the database of release 1.3 and is
 not released. That qualification, a whole sign-off run of metal revision

@@ -15,8 +15,9 @@ gds   = "build/metal/results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
+# The layers listed must not change: a metal-only change may rewire M1 to
+# M7 and V1 to V6, and nothing above them
 [frozen]
 start  = "build/flow/results/6_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7",
-          "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M8", "M9", "V7", "V8"]
