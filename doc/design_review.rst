@@ -306,3 +306,10 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | one clock move on run V8's database, so  |          |                                            |                      |
    |     | neither could write its database.        |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 45  | The configuration of metal revision 1    | Serious  | ``[frozen] layers`` lists M8, M9, V7 and   | Run Q1, frozen alone |
+   |     | listed M1 to M7 and V1 to V6 under       |          | V8, the layers that a metal-only change    | with the corrected   |
+   |     | ``[frozen] layers``, which holds the     |          | must leave as they are.                    | configuration: 8 of  |
+   |     | listed layers unchanged, so any metal    |          |                                            | 8                    |
+   |     | change failed the frozen check (11 layer |          |                                            |                      |
+   |     | items on run V8's database).             |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -54,7 +54,7 @@ clock tree use ideal clocks.
    V8   4993535   clock tree    -1.8       -5.0        +11.8 FF    n/a       n/a        n/a            V8_release_1_3_attempt.rst
    V8   4993535   global route  +0.1       0           +11.4 FF    0         n/a        n/a            V8_release_1_3_attempt.rst
    V8   4993535   sign-off      +12.0      0           +8.8 FF     0         0          12,885 cells   V8_release_1_3_attempt.rst
-   Q1   711f4c8   metal change  n/a        n/a         n/a         n/a       running    n/a            Q1_metal_rev1_trial.rst
+   Q1   711f4c8   metal change  +12.0      0           +8.8 FF     0         0          12,885 cells   Q1_metal_rev1_trial.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
@@ -62,7 +62,10 @@ Rows A1, F2 and F3 give cell counts instead: A1 from the hierarchical
 synthesis of release 1.1, F2 and F3 from the flow's synthesis of releases
 1.2 and 1.3. Run V8a was stopped in placement for the revision ties'
 floating supply pins, and run V8 ended in ``SIGNOFF FAIL`` on the port
-registers' clock window.
+registers' clock window. Run Q1 tried metal revision 1 on run V8's
+database; its sign-off failed on the clock window that it keeps from run
+V8, on a configuration fault in ``[frozen]`` and on its missing record
+row.
 From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that

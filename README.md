@@ -178,7 +178,7 @@ on a signed-off database of release 1.3. Open items of release 1.3:
 | Clock insertion at SS, aim 330 ps | open | 346.3 ps (run V8) |
 | Hold at FF, aim +10 ps | open | +8.8 ps on an internal scan path; every input at least +11.4 ps (run V8) |
 | Return wires of a known length | open | straight global routes cost the outputs' setup in a trial; the spread is reported (run V8, section 5) |
-| Metal-only stage qualified by a whole sign-off run | open | needs a signed-off release 1.3 database; tried on run V8's (run Q1) |
+| Metal-only stage qualified by a whole sign-off run | open | needs a signed-off release 1.3 database. On run V8's (run Q1): two nets rewired, base layers unchanged, LVS, DRC, `equiv` and the bench at revision 1 pass; fails the clock window kept from V8 and the missing record row |
 
 ## Release 1.2
 
