@@ -185,6 +185,12 @@ runs 193.5 um for a 63.1 um tree. Routes of a known length stay open.
 6 Cause and next step
 =====================
 
+.. figure:: img/v8_clocks.png
+
+   Clock nets of run V8's final database, from the flow's final report.
+   The SRAM row runs across the lower third, and the return band lies
+   below it along the south edge.
+
 Both failures come from the clock tree. The port register
 ``u_fetch_gen.quiet_count[11]`` hangs on a leaf net that arrives 51 ps
 after the port registers' mean at SS in the flow's extraction, and no
