@@ -22,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Shift: every scan flip-flop takes SI, and clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
-# Scan mode bypasses both reset synchronizers.
+# Scan mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------

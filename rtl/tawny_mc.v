@@ -60,6 +60,7 @@ module tawny_mc #(
 // ----------------------------------------------------------------------------
 wire rst_core_sync_n;
 wire rst_apb_sync_n;
+wire rst_status_sync_n;
 
 tmc_reset_sync u_rst_core (
     .clk       (clk_core),
@@ -75,6 +76,15 @@ tmc_reset_sync u_rst_apb (
     .rst_out_n (rst_apb_sync_n)
 );
 
+// The APB reset, released in the core domain, for the core side of the
+// status handshake
+tmc_reset_sync u_rst_status (
+    .clk       (clk_core),
+    .rst_in_n  (rst_apb_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_status_sync_n)
+);
+
 // Scan chains are stitched after placement; the ports stay low until then.
 // scan_in is read by the stitched netlist only.
 assign scan_out = 16'b0;
@@ -87,8 +97,10 @@ wire        cfg_enable;
 wire [15:0] cfg_return_quiet;
 wire [15:0] drop_count;
 wire [15:0] stale_count;
-wire [15:0] cmd_error_count;
 wire [15:0] mb_count;
+wire        drop_event;
+wire        stale_event;
+wire        cmd_error_event;
 wire        core_idle;
 
 tmc_apb_regs #(
@@ -107,14 +119,17 @@ tmc_apb_regs #(
     .apb_irq          (apb_irq),
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
+    .rst_status_n     (rst_status_sync_n),
     .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_return_quiet (cfg_return_quiet),
     .drop_count       (drop_count),
     .stale_count      (stale_count),
-    .cmd_error_count  (cmd_error_count),
     .mb_count         (mb_count),
+    .drop_event       (drop_event),
+    .stale_event      (stale_event),
+    .cmd_error_event  (cmd_error_event),
     .core_idle        (core_idle)
 );
 
@@ -200,7 +215,7 @@ tmc_cmd_parser u_cmd_parser (
     .cbp_valid           (cbp_valid),
     .cbp_ready           (cbp_ready),
     .cbp_data            (cbp_data),
-    .cmd_error_count     (cmd_error_count),
+    .cmd_error_event     (cmd_error_event),
     .parser_idle         (parser_idle)
 );
 
@@ -356,6 +371,8 @@ tmc_ref_capture u_ref_capture (
     .win_wdata          (win_wdata),
     .drop_count         (drop_count),
     .stale_count        (stale_count),
+    .drop_event         (drop_event),
+    .stale_event        (stale_event),
     .capture_idle       (capture_idle)
 );
 

@@ -23,14 +23,17 @@ module tmc_apb_regs #(
     // core side
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        rst_status_n,
     input  wire        scan_en,
     output reg         cfg_valid,
     output reg         cfg_enable,
     output reg  [15:0] cfg_return_quiet,
     input  wire [15:0] drop_count,
     input  wire [15:0] stale_count,
-    input  wire [15:0] cmd_error_count,
     input  wire [15:0] mb_count,
+    input  wire        drop_event,
+    input  wire        stale_event,
+    input  wire        cmd_error_event,
     input  wire        core_idle
 );
 
@@ -94,27 +97,24 @@ module tmc_apb_regs #(
 
     reg  [15:0] snap_drop;
     reg  [15:0] snap_stale;
-    reg  [15:0] snap_error;
     reg  [15:0] snap_mb;
     reg         snap_idle;
     reg         snap_configured;
-    reg         snap_seen;
 
     wire        status_capture;
-    wire [65:0] status_hold;
+    wire [52:0] status_hold;
 
     wire [15:0] hold_drop       = status_hold[15:0];
     wire [15:0] hold_stale      = status_hold[31:16];
-    wire [15:0] hold_error      = status_hold[47:32];
-    wire [15:0] hold_mb         = status_hold[63:48];
-    wire        hold_idle       = status_hold[64];
-    wire        hold_configured = status_hold[65];
+    wire [15:0] hold_mb         = status_hold[47:32];
+    wire        hold_idle       = status_hold[48];
+    wire        hold_configured = status_hold[49];
+    wire [2:0]  hold_events     = status_hold[52:50];
 
-    // a flag is raised when its count has grown since the last snapshot
-    wire [2:0]  status_rise = {3{status_capture & snap_seen}} &
-                              {hold_error > snap_error,
-                               hold_stale > snap_stale,
-                               hold_drop > snap_drop};
+    // A flag is raised by a snapshot that carries an event of its kind.
+    // Events, not counts, so that a count cleared by a core reset or held
+    // at 0xFFFF hides none.
+    wire [2:0]  status_rise = {3{status_capture}} & hold_events;
 
     wire [2:0]  status_clear = {3{write_status}} & apb_pwdata[2:0];
 
@@ -162,19 +162,15 @@ module tmc_apb_regs #(
         if (!rst_apb_n) begin
             snap_drop <= 16'd0;
             snap_stale <= 16'd0;
-            snap_error <= 16'd0;
             snap_mb <= 16'd0;
             snap_idle <= 1'b0;
             snap_configured <= 1'b0;
-            snap_seen <= 1'b0;
         end else begin
             snap_drop <= hold_drop;
             snap_stale <= hold_stale;
-            snap_error <= hold_error;
             snap_mb <= hold_mb;
             snap_idle <= hold_idle;
             snap_configured <= hold_configured;
-            snap_seen <= 1'b1;
         end
     end
 
@@ -389,8 +385,15 @@ module tmc_apb_regs #(
     // ------------------------------------------------------------------------
     // Status handshake, core side
     // ------------------------------------------------------------------------
+    // The request, the acknowledge synchronizer and the events belong to the
+    // APB reset, released in this domain (rst_status_n). A core reset leaves
+    // them alone, so a transfer in progress completes with its holding
+    // register unchanged, and events counted before the reset still reach
+    // the register file. The holding register has no reset and loads only
+    // while request and acknowledge are both low.
     reg         status_request_core;
-    reg  [65:0] status_hold_core;
+    reg  [52:0] status_hold_core;
+    reg  [2:0]  status_events;
     wire        status_acknowledge_core;
 
     assign status_request = status_request_core;
@@ -398,7 +401,7 @@ module tmc_apb_regs #(
 
     tmc_sync #(.WIDTH(1)) u_status_sync_core (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (rst_status_n),
         .d     (status_seen),
         .q     (status_acknowledge_core)
     );
@@ -415,11 +418,20 @@ module tmc_apb_regs #(
     );
 
     always @(posedge status_hold_clk) begin
-        status_hold_core <= {cfg_valid, core_idle, mb_count, cmd_error_count, stale_count, drop_count};
+        status_hold_core <= {status_events, cfg_valid, core_idle, mb_count, stale_count, drop_count};
+    end
+
+    // Events since the last load of the holding register, one bit per kind
+    always @(posedge clk) begin
+        if (!rst_status_n)
+            status_events <= 3'd0;
+        else
+            status_events <= (status_events & {3{~status_start}}) |
+                             {cmd_error_event, stale_event, drop_event};
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_status_n)
             status_request_core <= 1'b0;
         else if (status_start)
             status_request_core <= 1'b1;

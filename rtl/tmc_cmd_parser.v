@@ -60,7 +60,7 @@ module tmc_cmd_parser (
     output reg  [5:0]  cbp_data,
 
     // status
-    output reg  [15:0] cmd_error_count,
+    output reg         cmd_error_event,
     output wire        parser_idle
 );
 
@@ -542,22 +542,14 @@ module tmc_cmd_parser (
     end
 
     // ------------------------------------------------------------------------
-    // Error count
+    // Error event
     // ------------------------------------------------------------------------
-    wire error_count_clk;
-
-    tmc_clock_gate u_error_count_gate (
-        .clk         (clk),
-        .enable      (~rst_n | (error & (cmd_error_count != 16'hffff))),
-        .test_enable (scan_en),
-        .gated_clk   (error_count_clk)
-    );
-
-    always @(posedge error_count_clk) begin
+    // One pulse for each word that sets STATUS.CMD_ERROR
+    always @(posedge clk) begin
         if (!rst_n)
-            cmd_error_count <= 16'd0;
+            cmd_error_event <= 1'b0;
         else
-            cmd_error_count <= cmd_error_count + 16'd1;
+            cmd_error_event <= error;
     end
 
     assign parser_idle = ~head_valid & ~in_vector & ~vec_valid & ~cbp_valid &

@@ -34,6 +34,8 @@ module tmc_ref_capture (
 
     output reg  [15:0]                 drop_count,
     output reg  [15:0]                 stale_count,
+    output wire                        drop_event,
+    output wire                        stale_event,
     output wire                        capture_idle
 );
 
@@ -323,6 +325,10 @@ module tmc_ref_capture (
             stale_q <= beat_stale;
         end
     end
+
+    // Each event also goes to the status handshake, saturated count or not
+    assign drop_event = dropped_q;
+    assign stale_event = stale_q;
 
     wire drop_count_clk;
     wire stale_count_clk;

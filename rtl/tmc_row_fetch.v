@@ -648,7 +648,11 @@ module tmc_row_fetch #(
     reg [OUT_PTR_W:0] out_reserved;
     wire              credit_ok = (out_reserved != OUT_DEPTH);
 
-    wire fire = s3_valid & (~s3_read | bank_free[s3_bank]) & (~s3_complete | credit_ok);
+    // The op that writes the first part of a row's record, its first
+    // prediction's emit, waits for an output queue entry
+    wire s3_opens = s3_emit & ~s3_pred;
+
+    wire fire = s3_valid & (~s3_read | bank_free[s3_bank]) & (~s3_opens | credit_ok);
     assign adv = ~s3_valid | fire;
 
     wire [6:0] s3_address = {s3_slot[1:0], 5'd0} + {1'b0, s3_index, 1'b0} + {2'b00, s3_index};
@@ -1265,8 +1269,9 @@ module tmc_row_fetch #(
     // ------------------------------------------------------------------------
     // Output FIFO
     // ------------------------------------------------------------------------
-    // An entry is reserved when the op that completes its record fires, so the
-    // rows in flight always find room.
+    // An entry is reserved when the op that writes the first part of its
+    // record fires, so every row in flight, with one prediction or two, has
+    // its entry before its first samples are written.
     wire [64*OUT_DEPTH-1:0] out_p0_flat;
     wire [64*OUT_DEPTH-1:0] out_p1_flat;
     reg [7:0]  out_meta [0:OUT_DEPTH-1];
@@ -1288,7 +1293,7 @@ module tmc_row_fetch #(
         end
     endgenerate
 
-    wire reserve = fire & s3_complete;
+    wire reserve = fire & s3_opens;
     wire pop = prd_valid & prd_ready;
     wire write_p0 = collect_emit & ~collect_pred;
     wire write_p1 = collect_emit & (collect_pred | collect_complete);
