@@ -28,9 +28,9 @@ parameter ``LANES`` is 8 in this build.
 
 .. table:: Ports
 
-   ===================  =====  =====  =======================================
+   ===================  =====  =====  =========================================
    Port                 Dir    Width  Function
-   ===================  =====  =====  =======================================
+   ===================  =====  =====  =========================================
    clk_core             in     1      Core clock, 0.943 ns
    rst_core_n           in     1      Core reset, active low, asynchronous
    cmd_valid            in     1      Command word offered
@@ -51,7 +51,7 @@ parameter ``LANES`` is 8 in this build.
    ref_out_valid        out    1      ``ref_in_valid`` one cycle later
    ref_out_tag          out    8      ``ref_in_tag`` one cycle later
    ref_out_data         out    256    ``ref_in_data`` one cycle later
-   clk_apb              in     1      APB clock, 5.0 ns, asynchronous
+   clk_apb              in     1      APB clock, 5.0 ns or slower, asynchronous
    rst_apb_n            in     1      APB reset, active low, asynchronous
    apb_psel             in     1      APB3 select
    apb_penable          in     1      APB3 enable
@@ -60,14 +60,14 @@ parameter ``LANES`` is 8 in this build.
    apb_pwdata           in     32     APB3 write data
    apb_prdata           out    32     APB3 read data
    apb_pready           out    1      APB3 ready
-   apb_pslverr          out    1      APB3 error, for an unmapped address
+   apb_pslverr          out    1      APB3 error, unmapped or unaligned address
    apb_irq              out    1      Interrupt, level, ``clk_apb`` domain
    scan_en              in     1      Scan shift enable
    scan_mode            in     1      Scan mode, bypasses reset synchronizers
    scan_in              in     16     Scan chain inputs
    scan_out             out    16     Scan chain outputs
    inst_id              in     2      Instance number, tied off by the SoC
-   ===================  =====  =====  =======================================
+   ===================  =====  =====  =========================================
 
 A transfer on a valid/ready port happens at a rising clock edge at which
 both are high. Once valid is high, it stays high and the data stays stable
@@ -104,17 +104,21 @@ behind it is in reset. The beat capture is disabled at once as well.
                  core has taken it. Until then ``cmd_ready`` and
                  ``res_ready`` stay low and no request is issued. The fetch
                  generator then waits ``RETURN_QUIET`` core cycles before
-                 its first request. A beat with this instance's number that
-                 arrives while no slot is open is dropped and counted as
-                 stale. The reference pass-through register has no reset
-                 and keeps forwarding the row bus throughout. The command
-                 and residual sources must restart at a picture start.
-   rst_apb_n     Clears the register file to its reset values. The register
-                 file then sends its configuration to the core, which adopts
-                 it at the next macroblock boundary. With ``CTRL.ENABLE`` at
-                 0 the core finishes the macroblocks whose commands it has
-                 accepted and then accepts no command. ``apb_pready`` stays
-                 low during reset.
+                 its first request. A new ``RETURN_QUIET`` that reaches the
+                 core during this wait applies to it at once, and ends it if
+                 the core has already waited that long. A beat with this
+                 instance's number that arrives while no slot is open is
+                 dropped and counted as stale. The reference pass-through
+                 register has no reset and keeps forwarding the row bus
+                 throughout. The command and residual sources must restart
+                 at a picture start.
+   rst_apb_n     Clears the register file to its reset values, and the core
+                 side of the status handshake (2.2). The register file then
+                 sends its configuration to the core, which adopts it at the
+                 next macroblock boundary. With ``CTRL.ENABLE`` at 0 the core
+                 finishes the macroblocks whose commands it has accepted and
+                 then accepts no command. ``apb_pready`` stays low during
+                 reset.
    ============  ==============================================================
 
 The configuration-needed request is a level, not a pulse, so a core reset
@@ -126,9 +130,13 @@ shorter than one APB cycle is still seen by the register file.
 Configuration moves from the APB domain to the core, and status moves back,
 through four-phase request and acknowledge handshakes. A transfer takes
 place on the rising request. The holding register of each handshake has no
-reset and is stable while the request is high, so a reset of either side
-never creates a transfer or a mixed word. No write-one command crosses to
-the core.
+reset, loads only while request and acknowledge are both low, and is
+stable while the request is high. The core side of the status handshake is
+cleared by ``rst_apb_n``, released in the core domain, and not by
+``rst_core_n``, so a status transfer in progress completes through a core
+reset. A reset of either side therefore never changes a holding register
+while the other side can sample it, and never creates a transfer or a
+mixed word. No write-one command crosses to the core.
 
 3 Commands
 ==========
@@ -211,6 +219,10 @@ ISO/IEC 14496-2 clause 7.8.4, in the range -16384 to 16383.
    32     pmv_reset   MPEG-2: clear all predictors before this macroblock
    =====  ==========  ======================================================
 
+A macroblock other than ``gmc`` must lie inside the picture: ``16 mb_x`` is
+less than the width, and ``16 mb_y`` less than the height of the frame, or
+of the field in a field picture.
+
 .. table:: Motion types and the vectors that follow an MB word
 
    =====  ============  ================================  =====================
@@ -234,7 +246,9 @@ picture (for example 16x8 in a frame picture, or a dual prime with
 direction other than forward) sets ``STATUS.CMD_ERROR`` and the macroblock
 is predicted as ``frame`` (MPEG-2 in a field picture: ``field``) with its
 first vector of each direction; the vectors that the MB word announced are
-still consumed.
+still consumed. A ``gmc`` macroblock that does not suit the picture announces
+no vector, and each of its directions uses a VECTOR word whose fields other
+than s are zero.
 
 .. table:: VECTOR (0x4)
 
@@ -242,7 +256,9 @@ still consumed.
    Bits   Field                  Meaning
    =====  =====================  ===========================================
    59     s                      0 forward, 1 backward (checked against the
-                                 expected order, ``CMD_ERROR`` on mismatch)
+                                 expected order, ``CMD_ERROR`` on mismatch,
+                                 and the word is used as the vector
+                                 expected at its position)
    58:57  r                      Vector index (checked likewise)
    56     field_select           MPEG-2 ``motion_vertical_field_select``
    55:49  motion_code_h          Signed, -32 to 32
@@ -325,7 +341,10 @@ frame picture (motion types field and dual_prime), where it is
 ``vector * 2``. Every other result is stored back unchanged. After a
 macroblock with one vector per direction (frame, field in a field picture,
 dual_prime), ``PMV[1][s][t] = PMV[0][s][t]`` for each direction that it
-carries. ``field_select`` selects the reference field parity (0 top).
+carries. A macroblock whose motion type does not suit the picture updates
+the predictors as the ``frame`` or ``field`` macroblock that it is predicted
+as (3.1), and the other vectors that it consumes change nothing.
+``field_select`` selects the reference field parity (0 top).
 
 4.3 Dual prime
 --------------
@@ -589,9 +608,9 @@ Residual words carry four signed 16-bit samples, the leftmost in bits 15 to
 blocks whose cbp bit is set, in block order 0 to 5, each as eight rows of
 two words (columns 0 to 3, then 4 to 7). A block whose cbp bit is clear has
 a zero residual and no words. An intra macroblock (direction 0) carries its
-sample values as residuals. ``res_ready`` is low until the macroblock that
-the next word belongs to has been accepted at ``cmd``, and while the
-residual buffer holds two macroblocks.
+sample values as residuals. ``res_ready`` is low until the MB word of the
+macroblock that the next word belongs to has been accepted at ``cmd``, and
+while the residual buffer holds two macroblocks.
 
 7 Fetch requests and reference return
 =====================================
@@ -612,7 +631,7 @@ that lie inside the picture.
    37     direction      0 forward reference, 1 backward reference
    36     plane          0 luma, 1 chroma with Cb and Cr interleaved
    35     field          0 frame rows, 1 rows of one field
-   34     parity         Field parity, 0 top (when field is 1)
+   34     parity         Field parity, 0 top (0 when field is 0)
    33     own_frame      The field is the first field of the frame being decoded
    32:28  rows           Number of rows, 1 to 20
    27:17  y              First row, in frame or field rows of the plane
@@ -662,7 +681,8 @@ rows, so that no window has to be kept from one block to the next.
 
 The fabric answers each request with exactly ``rows`` beats, in row order.
 Beat k carries row ``y + k``: byte n of ``ref_in_data`` (bits 8n+7 to 8n) is
-the sample at column ``8 x_word + n`` of that row, n = 0 to 31. Bytes beyond
+the sample at column ``8 x_word + n`` of that row, n = 0 to 31. In a chroma
+row, byte 2i is Cb and byte 2i + 1 is Cr of chroma column i. Bytes beyond
 the right edge of the plane are ignored.
 
 The fabric contract, for the beats of one instance, is:
@@ -718,8 +738,9 @@ also for field prediction; in a field picture they are rows of the field.
 ===========
 
 The register file is an APB3 slave on ``clk_apb`` with 32-bit registers at
-word addresses. Accesses have no wait state. An address outside the map
-completes with ``apb_pslverr`` high, reads zero and writes nothing. Writes
+word addresses. Accesses have no wait state. An address outside the map,
+an unaligned one included, completes with ``apb_pslverr`` high, reads zero
+and writes nothing. Writes
 to read-only fields are ignored.
 
 .. table:: Register map
@@ -738,15 +759,25 @@ to read-only fields are ignored.
    0x01C    REVISION        RO      0x00001300  [15:8] RELEASE, [3:0] METAL
    =======  ==============  ======  ==========  ==============================================
 
-``apb_irq`` is ``|(STATUS[2:0] & IRQ_ENABLE[2:0])``. The counters count in
-the core, saturate at 0xFFFF, are cleared by a core reset, and reach the
-register file as snapshots through the status handshake, so a read returns
-a value that is a few cycles old. STATUS bits 0 to 2 are set by the register
-file when a snapshot shows the matching count (``CMD_ERROR`` has one of its
-own) risen since the previous snapshot, and cleared by writing one. A set
-and a clear in the same cycle leave the bit set. IDLE is 1 when the core
-holds no command, macroblock, window or output word, and CONFIGURED is 1
-once the core has taken the configuration after its last reset.
+``apb_irq`` is ``|(STATUS[2:0] & IRQ_ENABLE[2:0])``. The drop and stale
+counts saturate at 0xFFFF, and MB_COUNT wraps. The counts are kept in the
+core and cleared by a core reset, and they reach the register file as
+snapshots through the status handshake (2.2). Each snapshot also carries
+one event bit for each of DROP, STALE and CMD_ERROR, set when the core has
+dropped a beat, dropped a stale beat or taken a command word that sets
+``CMD_ERROR`` since the snapshot before, whatever a core reset or
+saturation did to the counts. A snapshot with an event bit sets the
+matching STATUS bit, and writing one clears it. A set and a clear in the
+same cycle leave the bit set. An event in the core while ``rst_apb_n`` is
+asserted, or within two core cycles of its release, sets no bit.
+
+A read of STATUS, DROP_COUNT or MB_COUNT returns values that the core held
+at most 13 ``clk_apb`` cycles plus 13 ``clk_core`` cycles before the read
+completes, and an event sets its STATUS bit within 12 ``clk_apb`` cycles
+plus 14 ``clk_core`` cycles (*Tawny-MC block specification*, section 6.3).
+IDLE is 1 when the core holds no command, macroblock, window or output
+word, and CONFIGURED is 1 once the core has taken the configuration after
+its last reset.
 
 The configuration sent to the core is ``CTRL`` and ``RETURN_QUIET``. It is
 sent after each APB reset, after each write to either register, and

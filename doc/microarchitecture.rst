@@ -144,7 +144,7 @@ carries ``emit``; after its sweep every lane computes its sample.
    residual read           recon, resid_buf            block, row and buffer; eight residuals
    macroblock done         recon, fetch_gen            pulse when a macroblock's last word leaves
    configuration           apb_regs, core              valid, enable, return_quiet
-   status                  core, apb_regs              counters, idle, configured
+   status                  core, apb_regs              counts, events, idle, configured
    ======================  ==========================  ===========================================
 
 4 Resets, clocks and test
@@ -152,12 +152,14 @@ carries ``emit``; after its sweep every lane computes its sample.
 
 The top synchronizes ``rst_core_n`` and ``rst_apb_n`` with
 ``tmc_reset_sync`` (asynchronous assertion, two stages, bypassed by
-``scan_mode``). The port handshake flip-flops and the capture enable clear
-asynchronously on the synchronized reset. All other control flip-flops
-reset synchronously; datapath registers, the pass-through register and the
-handshake holding registers have no reset. Register groups with an enable
-are clocked through ``tmc_clock_gate``, whose test enable is ``scan_en``.
-The SRAM wrappers gate each port's clock with its enable.
+``scan_mode``), and ``rst_apb_n`` a second time in the core domain for the
+core side of the status handshake. The port handshake flip-flops and the
+capture enable clear asynchronously on the synchronized reset. All other
+control flip-flops reset synchronously; datapath registers, the pass-
+through register and the handshake holding registers have no reset.
+Register groups with an enable are clocked through ``tmc_clock_gate``,
+whose test enable is ``scan_en``. The SRAM wrappers gate each port's clock
+with its enable.
 
 5 Area and power recovery
 =========================

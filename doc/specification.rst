@@ -321,9 +321,9 @@ one word a cycle.
    ==================================  ========  =================================
 
 Each of the six window banks has a staging FIFO of three words, which holds
-one beat while its words are written. The fabric leaves at least 3 cycles
-between the last beat of one request and the first of the next, so the
-FIFO has drained before a new window can reach the same bank. The full
+one beat while its words are written. The first beat of a request comes at
+least 3 cycles after the last beat of the request before it, so the FIFO
+has drained before a new window can reach the same bank. The full
 contract and the drop rule for a beat that finds its FIFO full are given in
 the *Tawny-MC interface specification*, section 7.2.
 
@@ -384,19 +384,20 @@ The clocks of each mode are listed below.
 
 .. table:: Clocks
 
-   ========  ===========  ===========  ===========================================
-   Clock     func         shift        Clock pins
-   ========  ===========  ===========  ===========================================
-   clk_core  943 ps       10 ns        Core flip-flops, clock gates, SRAM clocks
-   clk_apb   5.0 ns       10 ns        Register file, APB side of the handshakes
-   ========  ===========  ===========  ===========================================
+   ========  ================  ===========  ===========================================
+   Clock     func              shift        Clock pins
+   ========  ================  ===========  ===========================================
+   clk_core  943 ps            10 ns        Core flip-flops, clock gates, SRAM clocks
+   clk_apb   5.0 ns or slower  10 ns        Register file, APB side of the handshakes
+   ========  ================  ===========  ===========================================
 
 6.2 Resets
 ----------
 
 ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
-through ``tmc_reset_sync`` (two stages) in their own domain. ``scan_mode``
-bypasses both synchronizers. Each clock must run for at least 4 cycles
+through ``tmc_reset_sync`` (two stages) in their own domain. ``rst_apb_n``
+is also released in the core domain (``u_rst_status``), for the core side
+of the status handshake. ``scan_mode`` bypasses every synchronizer. Each clock must run for at least 4 cycles
 while its reset is asserted, because every flip-flop except the port
 handshake flip-flops resets synchronously. What a reset of one domain alone
 does at the ports is given in the *Tawny-MC interface specification*,
@@ -417,11 +418,45 @@ pass-through register and the handshake holding registers have no reset.
 Configuration moves from the APB domain to the core, and status moves
 back, through four-phase request and acknowledge handshakes. The request
 and acknowledge pass ``tmc_sync`` two-flop synchronizers. The holding
-register of each handshake has no reset and is stable while the request is
-high, so a reset of either side never creates a transfer or a mixed word.
-After a core reset the core raises a configuration-needed level, which the
+register of each handshake has no reset, loads only while its side sees
+request and acknowledge both low, and is stable while the request is high.
+The core side of the status handshake (request, acknowledge synchronizer
+and event bits) is cleared by the APB reset released in the core domain,
+never by the core reset, so a core reset neither reloads the holding
+register during a transfer nor breaks the four-phase order. A reset of
+either side therefore never creates a transfer or a mixed word. After a
+core reset the core raises a configuration-needed level, which the
 register file sees however short the reset was. These are the only
 crossings. ``inst_id`` is static and needs no synchronizer.
+
+The status word holds the drop, stale and macroblock counts, IDLE,
+CONFIGURED and three event bits. An event bit is set by each dropped beat,
+stale beat and command error and cleared when the holding register loads,
+so a STATUS bit does not depend on how the counts moved. The age of a
+status read follows from the handshake, with ``Ta`` and ``Tc`` the APB and
+core periods. Each crossing wire is bounded to ``Tc`` (section 10), and a
+synchronizer whose first stage resolves late adds one cycle of its clock,
+so a level reaches the other side's logic within ``Tc`` plus 3 cycles of
+that side's clock and is acted on at the next edge:
+
+.. table:: Status handshake, worst case from one load of the holding register
+
+   ======================================  =================
+   Step                                    Time
+   ======================================  =================
+   Load to snapshot (request rises)        ``Tc + 4 Ta``
+   Snapshot to request low                 ``Tc + 4 Tc``
+   Request low to acknowledge low          ``Tc + 4 Ta``
+   Acknowledge low to next load            ``Tc + 4 Tc``
+   One load to the next                    ``8 Ta + 12 Tc``
+   ======================================  =================
+
+A snapshot is replaced at most ``8 Ta + 12 Tc`` plus ``Tc + 4 Ta`` after
+its load, and the read data register adds one APB cycle, so a read returns
+values at most ``13 Ta + 13 Tc`` old (77.3 ns at 5.0 ns and 943 ps). An
+event sets its bit one core cycle later, waits at most one load period for
+the next load, and is captured ``Tc + 4 Ta`` after that, so a STATUS bit
+is set within ``12 Ta + 14 Tc`` of its event.
 
 6.4 Test
 --------
