@@ -155,8 +155,8 @@ The top synchronizes ``rst_core_n`` and ``rst_apb_n`` with
 ``scan_mode``), and ``rst_apb_n`` a second time in the core domain for the
 core side of the status handshake. The port handshake flip-flops and the
 capture enable clear asynchronously on the synchronized reset. All other
-control flip-flops reset synchronously; datapath registers, the pass-
-through register and the handshake holding registers have no reset.
+control flip-flops reset synchronously; datapath registers, the
+pass-through register and the handshake holding registers have no reset.
 Register groups with an enable are clocked through ``tmc_clock_gate``,
 whose test enable is ``scan_en``. The SRAM wrappers gate each port's clock
 with its enable.

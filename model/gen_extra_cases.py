@@ -6,8 +6,9 @@
 The files are those of model/gen_cases.py, except that fb.hex holds only
 the frame store words that some request reads, each run of them after an
 ``@address`` line, because the 2048-row pictures would need tens of
-megabytes otherwise. After each case the model's window origins or warp
-positions are printed, to show that the case reaches its corner.
+megabytes otherwise. A case with stalls at fixed transfers also has
+hold.hex. After each case the model's window origins or warp positions,
+or its holds, are printed, to show that the case reaches its corner.
 
     python3 model/gen_extra_cases.py [NAME ...]
 """
@@ -28,6 +29,28 @@ EXTRA = os.path.join(gc.ROOT, "tests", "cases")
 # Case with a sparse frame store
 # ----------------------------------------------------------------------------
 class ExtraCase(gc.Case):
+    def __init__(self, name, width, height, buffers):
+        super().__init__(name, width, height, buffers)
+        self.starts = []
+        self.holds = []
+
+    def macroblock(self, *args, **kwargs):
+        self.starts.append((48 * len(self.starts), len(self.residuals)))
+        super().macroblock(*args, **kwargs)
+
+    # ------------------------------------------------------------------
+    # holds: port 0 holds pix_ready low, port 1 holds res_valid low
+    # ------------------------------------------------------------------
+    def hold_output(self, mb, word, cycles):
+        self.holds.append((0, self.starts[mb][0] + word, cycles))
+
+    def hold_residual(self, mb, cycles):
+        first = self.starts[mb][1]
+        if first == len(self.residuals) or (mb + 1 < len(self.starts)
+                                            and self.starts[mb + 1][1] == first):
+            raise RuntimeError(f"{self.name}: macroblock {mb} has no residuals")
+        self.holds.append((1, first, cycles))
+
     def write(self):
         if self.core.pending is not None:
             raise RuntimeError(f"{self.name}: macroblock left open")
@@ -58,6 +81,10 @@ class ExtraCase(gc.Case):
                 for word in words:
                     handle.write(f"{word:0{digits}x}\n")
         self.write_store(folder, core.requests)
+        if self.holds:
+            with open(os.path.join(folder, "hold.hex"), "w") as handle:
+                for port, index, cycles in sorted(self.holds):
+                    handle.write(f"{port:x}{index:07x}{cycles:08x}\n")
         print(f"{self.name:22s} {core.mb_count:3d} macroblocks "
               f"{len(core.requests):5d} requests {len(core.pixels):5d} words")
         return core
