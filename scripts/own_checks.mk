@@ -2,8 +2,8 @@
 # own_checks.mk  Project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS := scan-shift-sim xstate-sim rtl-miter check-utilization check-clock check-slvt \
-              check-spares views check-liberty check-abutment
+OWN_CHECKS := scan-shift-sim xstate-sim status-crossing-sim rtl-miter check-utilization check-clock \
+              check-slvt check-spares views check-liberty check-abutment
 OPENROAD   := openroad -exit -no_splash -threads 3
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -32,6 +32,11 @@ scan-shift-sim:
 
 xstate-sim:
 	scripts/xstate_sim.sh
+
+# Status handshake of the register file under core and APB resets, at
+# clk_apb 5.0 and 13.1 ns; STATUS_RTL names another rtl folder
+status-crossing-sim:
+	scripts/status_crossing_sim.sh
 
 # Latest database of the flow, MITER_ODB, or the netlist in MITER_NETLIST
 rtl-miter:
