@@ -101,13 +101,28 @@ under 40 seconds, each with a watchdog.
 3 Corner-case bench
 ===================
 
-The corner cases of release 1.2's area and power recovery, which no run of
-the bench above reaches, are played by a second bench of the same top,
-``tb/tawny_mc_extra_tb.sv``. It drives the block through its ports, reads
-a case folder written by ``model/gen_extra_cases.py`` and compares every
-request and every output word with the model's. Its frame stores hold only
-the words that some request reads. Sign-off runs it under its coverage and
-mutant checks; the release bars count the bench above alone.
+Corner cases that no run of the bench above reaches are played by a second
+bench of the same top, ``tb/tawny_mc_extra_tb.sv``. They are those of
+release 1.2's area and power recovery, long holds of the output and
+residual ports, and the STATUS bits across core resets and saturated
+counts. The bench drives the block through its ports, reads a case folder
+written by ``model/gen_extra_cases.py`` and compares every request and
+every output word with the model's. Its frame stores hold only the words
+that some request reads. ``+apb_ns`` sets the APB clock period (5.0 ns by
+default). Sign-off runs it under its coverage and mutant checks; the
+release bars count the bench above alone.
+
+A case may add ``hold.hex``, whose words are laid out as follows.
+
+.. table:: Words of hold.hex, one per hold, in order of the word held
+
+   =======  ================================================================
+   Bits     Contents
+   =======  ================================================================
+   63:60    Port held low: 0 ``pix_ready``, 1 ``res_valid``
+   59:32    Output word, or residual word, at which the hold starts
+   31:0     Core cycles of the hold
+   =======  ================================================================
 
 .. table:: Corner-case runs
 
@@ -128,4 +143,20 @@ mutant checks; the release bars count the bench above alone.
                            chroma components (also with ``+stalls``)
    gmc_first_after_reset   A GMC picture as the first command after power-up, and
                            again after a core reset
+   avg_backpressure        Bidirectional and dual-prime macroblocks in MPEG-2 frame
+                           and field pictures and an MPEG-4 B-VOP, with ``pix_ready``
+                           held low for 60 to 3,000 cycles at 12 output words (word
+                           38 of a single-direction macroblock before a
+                           bidirectional one among them) and ``res_valid`` for 900
+                           to 1,600 cycles at the first residual word of 5
+                           macroblocks
+   status_events           A PICTURE, 65,600 illegal command words and a macroblock
+                           set ``CMD_ERROR``. After a clear, one more illegal word
+                           must set it again, with ``apb_irq``. Then 96 trials of
+                           stale beats, a STATUS clear, a core reset of 4 to 6
+                           cycles whose start is walked over seven APB periods in
+                           equal steps, and 1 to 3 stale beats 5 to 12 cycles
+                           after the release. 450 cycles later ``STALE`` and
+                           ``apb_irq`` must be set and DROP_COUNT must show the
+                           new beats (also with ``+apb_ns=13``)
    ======================  ===========================================================

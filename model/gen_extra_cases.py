@@ -39,16 +39,16 @@ class ExtraCase(gc.Case):
         super().macroblock(*args, **kwargs)
 
     # ------------------------------------------------------------------
-    # holds: port 0 holds pix_ready low, port 1 holds res_valid low
+    # holds in the last macroblock added: port 0 holds pix_ready low,
+    # port 1 holds res_valid low
     # ------------------------------------------------------------------
-    def hold_output(self, mb, word, cycles):
-        self.holds.append((0, self.starts[mb][0] + word, cycles))
+    def hold_output(self, word, cycles):
+        self.holds.append((0, self.starts[-1][0] + word, cycles))
 
-    def hold_residual(self, mb, cycles):
-        first = self.starts[mb][1]
-        if first == len(self.residuals) or (mb + 1 < len(self.starts)
-                                            and self.starts[mb + 1][1] == first):
-            raise RuntimeError(f"{self.name}: macroblock {mb} has no residuals")
+    def hold_residual(self, cycles):
+        first = self.starts[-1][1]
+        if first == len(self.residuals):
+            raise RuntimeError(f"{self.name}: held macroblock has no residuals")
         self.holds.append((1, first, cycles))
 
     def write(self):
@@ -356,6 +356,156 @@ def case_gmc_first_after_reset():
     return core
 
 
+def m2_macroblock(case, mb_x, mb_y, motion, direction, cbp=None):
+    carried = [s for s in (0, 1) if direction >> s & 1]
+    words = case.m2_vectors(mb_x, mb_y, motion, carried, pmv_reset=1)
+    case.macroblock(mb_x, mb_y, direction, motion, words, cbp=cbp,
+                    pmv_reset=1)
+
+
+def m4_macroblock(case, mb_x, mb_y, motion, direction, cbp=None):
+    words = []
+    for s in (0, 1):
+        if not direction >> s & 1:
+            continue
+        if motion == tm.MOT_FOUR_VECTOR:
+            for k in range(4):
+                target = gc.m4_fractions(case, case.m4_target(mb_x, mb_y, s,
+                                                              spread=24))
+                words.append(gc.whole_word(s, k, target))
+        else:
+            target = gc.m4_fractions(case, case.m4_target(mb_x, mb_y, s,
+                                                          spread=24))
+            words.append(case.m4_vector(s, 0, target))
+    case.macroblock(mb_x, mb_y, direction, motion, words, cbp=cbp)
+
+
+def show_holds(case):
+    kinds = []
+    for word in case.commands:
+        if word >> 60 == tm.OP_MB:
+            kinds.append(f"{tm.MOTION_NAMES[tm.bits(word, 41, 39)]} "
+                         f"direction {tm.bits(word, 43, 42)} "
+                         f"cbp {tm.bits(word, 38, 33):02x}")
+    for port, index, cycles in case.holds:
+        if port == 0:
+            mb = index // 48
+            print(f"    pix_ready low {cycles:5d} cycles at word {index:4d}"
+                  f" (macroblock {mb} word {index % 48}: {kinds[mb]})")
+        else:
+            mb = max(n for n, (_, first) in enumerate(case.starts)
+                     if first <= index)
+            print(f"    res_valid low {cycles:5d} cycles at residual word "
+                  f"{index:4d} (macroblock {mb}: {kinds[mb]})")
+
+
+# ----------------------------------------------------------------------------
+# Averaged predictions under back-pressure
+# ----------------------------------------------------------------------------
+# Each hold stops the output or the residuals long enough for the output
+# queue to fill behind the held word with rows of two predictions.
+def case_avg_backpressure():
+    case = ExtraCase("avg_backpressure", 64, 64, 4)
+    frame, field, m16x8 = tm.MOT_FRAME, tm.MOT_FIELD, tm.MOT_16X8
+    dual, four = tm.MOT_DUAL_PRIME, tm.MOT_FOUR_VECTOR
+
+    # MPEG-2 frame B picture
+    case.picture(0, 1, 3, top_field_first=1, f_code=((1, 1), (1, 1)))
+    m2_macroblock(case, 1, 1, frame, 3, cbp=0)
+    case.hold_output(0, 3000)
+    m2_macroblock(case, 2, 1, field, 3, cbp=0x3F)
+    case.hold_output(17, 60)
+    m2_macroblock(case, 0, 2, frame, 1)
+    case.hold_output(38, 100)
+    m2_macroblock(case, 1, 2, frame, 3)
+    m2_macroblock(case, 2, 2, field, 2)
+    case.hold_output(38, 100)
+    m2_macroblock(case, 3, 2, field, 3, cbp=0x12)
+    case.hold_residual(1200)
+
+    # MPEG-2 frame P picture with dual prime, bottom field first
+    case.picture(2, 2, 3, top_field_first=0, f_code=((1, 1), (15, 15)))
+    m2_macroblock(case, 1, 0, dual, 1, cbp=0x01)
+    case.hold_output(9, 80)
+    m2_macroblock(case, 2, 1, dual, 1, cbp=0x3F)
+    case.hold_residual(1500)
+    m2_macroblock(case, 1, 2, frame, 1, cbp=0)
+    case.hold_output(38, 100)
+    m2_macroblock(case, 2, 2, dual, 1, cbp=0x20)
+
+    # MPEG-2 top field B picture
+    case.picture(0, 1, 3, structure=1, f_code=((1, 1), (1, 1)))
+    m2_macroblock(case, 1, 0, field, 3, cbp=0x3F)
+    case.hold_output(30, 500)
+    m2_macroblock(case, 2, 0, m16x8, 3, cbp=0x21)
+    case.hold_residual(1600)
+    m2_macroblock(case, 1, 1, field, 1, cbp=0x08)
+    case.hold_output(38, 100)
+    m2_macroblock(case, 2, 1, m16x8, 3)
+
+    # MPEG-2 bottom field P picture with dual prime
+    case.picture(2, 2, 3, structure=2, f_code=((1, 1), (15, 15)))
+    m2_macroblock(case, 1, 0, dual, 1, cbp=0x04)
+    case.hold_output(2, 250)
+    m2_macroblock(case, 2, 0, dual, 1, cbp=0x3F)
+    case.hold_residual(1200)
+    m2_macroblock(case, 1, 1, field, 1, cbp=0)
+    case.hold_output(38, 100)
+    m2_macroblock(case, 2, 1, dual, 1)
+
+    # MPEG-4 B-VOP at quarter-pel, 1MV and direct four vectors
+    case.picture(0, 1, 3, mpeg4=1, quarter_sample=1, f_code=((2, 0), (2, 0)))
+    m4_macroblock(case, 1, 1, frame, 3, cbp=0x3F)
+    case.hold_output(20, 120)
+    m4_macroblock(case, 2, 1, four, 3, cbp=0x10)
+    case.hold_residual(900)
+    m4_macroblock(case, 1, 2, frame, 2, cbp=0x02)
+    case.hold_output(38, 100)
+    m4_macroblock(case, 2, 2, four, 3)
+    m4_macroblock(case, 3, 2, frame, 3)
+
+    core = case.write()
+    show_holds(case)
+    return core
+
+
+# ----------------------------------------------------------------------------
+# STATUS events at the ports
+# ----------------------------------------------------------------------------
+# The testbench adds the illegal words itself: 65,600 after the PICTURE and
+# one before the second macroblock. The model ignores them, which is checked
+# here by playing them through it as well.
+ILLEGAL_RUN = 65600
+
+
+def illegal_words(rng, count):
+    return [(rng.randint(6, 15) << 60) | rng.getrandbits(60)
+            for _ in range(count)]
+
+
+def case_status_events():
+    case = ExtraCase("status_events", 64, 64, 3)
+    case.picture(0, 1, 2, top_field_first=1, f_code=((1, 1), (1, 1)))
+    m2_macroblock(case, 1, 1, tm.MOT_FRAME, 1)
+    m2_macroblock(case, 2, 2, tm.MOT_FIELD, 3)
+    core = case.write()
+
+    second = [n for n, word in enumerate(case.commands)
+              if word >> 60 == tm.OP_MB][1]
+    commands = (case.commands[:1] + illegal_words(case.rng, ILLEGAL_RUN)
+                + case.commands[1:second] + illegal_words(case.rng, 1)
+                + case.commands[second:])
+    check = tm.run_model(commands, case.residuals, case.initial.copy(),
+                         case.pictures)
+    if (check.cmd_errors != ILLEGAL_RUN + 1 or check.pixels != core.pixels
+            or check.requests != core.requests):
+        raise RuntimeError("status_events: illegal words changed the model")
+    print(f"    {check.cmd_errors} illegal words leave "
+          f"{len(check.pixels)} words and {len(check.requests)} requests "
+          f"unchanged")
+    return core
+
+
 CASE_BUILDERS = {
     "cr_right_edge": case_cr_right_edge,
     "gmc_out_of_picture": case_gmc_out_of_picture,
@@ -364,6 +514,8 @@ CASE_BUILDERS = {
     "gmc_widest_2048": case_gmc_widest_2048,
     "qpel_mirror_edges": case_qpel_mirror_edges,
     "gmc_first_after_reset": case_gmc_first_after_reset,
+    "avg_backpressure": case_avg_backpressure,
+    "status_events": case_status_events,
 }
 
 

@@ -16,8 +16,8 @@ sdc  = ["constraints/tawny_mc_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Corner-case bench
 # ----------------------------------------------------------------------------
-# Cases of the area and power recovery that the locked runs do not reach,
-# built by model/gen_extra_cases.py
+# Cases that the locked runs do not reach (area and power recovery, held
+# output and residual ports, STATUS events), built by model/gen_extra_cases.py
 [[extra_bench]]
 top      = "tawny_mc_extra_tb"
 files    = ["tb/tawny_mc_extra_tb.sv"]
@@ -29,7 +29,10 @@ plusargs = ["+test=cr_right_edge",
             "+test=qpel_mirror_edges",
             "+test=gmc_first_after_reset",
             "+test=cr_right_edge +stalls +seed=7",
-            "+test=qpel_mirror_edges +stalls +seed=11"]
+            "+test=qpel_mirror_edges +stalls +seed=11",
+            "+test=avg_backpressure",
+            "+test=status_events",
+            "+test=status_events +apb_ns=13"]
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -17,12 +17,18 @@ module tawny_mc_extra_tb;
 
   localparam logic [11:0] A_CTRL       = 12'h004;
   localparam logic [11:0] A_STATUS     = 12'h008;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h00C;
   localparam logic [11:0] A_DROP_COUNT = 12'h014;
   localparam logic [11:0] A_MB_COUNT   = 12'h018;
 
   localparam logic [1:0] INSTANCE = 2'd2;
   localparam real        DRIVE    = 0.01;
   localparam int         STUCK    = 20000;
+
+  // More illegal commands than a 16-bit count can hold
+  localparam int         ILLEGAL_RUN  = 65600;
+  localparam int         STATUS_WAIT  = 450;
+  localparam int         RESET_TRIALS = 96;
 
   // =========================================================================
   // Ports and design
@@ -106,6 +112,7 @@ module tawny_mc_extra_tb;
   int    seed;
   bit    stalls;
   real   period_ns;
+  real   apb_ns;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -119,7 +126,14 @@ module tawny_mc_extra_tb;
     end
   end
 
-  always #(2.5) clk_apb = ~clk_apb;
+  initial begin
+    if (!$value$plusargs("apb_ns=%f", apb_ns))
+      apb_ns = 5.0;
+    forever begin
+      #(apb_ns / 2.0);
+      clk_apb = ~clk_apb;
+    end
+  end
 
   // =========================================================================
   // Case files
@@ -139,6 +153,16 @@ module tawny_mc_extra_tb;
   longint cycle = 0;
   longint last_progress = 0;
   int     block_errors [0:5] = '{default: 0};
+  int     mb_errors [int];
+
+  // Transfers at which pix_ready or res_valid is held low, from hold.hex
+  typedef struct {
+    int index;
+    int cycles;
+  } hold_t;
+
+  hold_t  output_holds [$];
+  hold_t  residual_holds [$];
 
   function automatic void fail(string message);
     errors++;
@@ -147,8 +171,9 @@ module tawny_mc_extra_tb;
   endfunction
 
   task automatic load_case(string name);
-    string folder;
-    int    handle;
+    string       folder;
+    int          handle;
+    logic [63:0] hold_word;
     folder = {"tests/cases/", name, "/"};
     handle = $fopen({folder, "params.hex"}, "r");
     if (handle == 0) begin
@@ -173,6 +198,18 @@ module tawny_mc_extra_tb;
     $readmemh({folder, "pixpos.hex"}, pixpos_mem, 0, n_pix - 1);
     $readmemh({folder, "pic.hex"}, pic_mem, 0, n_pic - 1);
     $readmemh({folder, "fb.hex"}, fb_mem);
+    handle = $fopen({folder, "hold.hex"}, "r");
+    if (handle != 0) begin
+      while ($fscanf(handle, "%h", hold_word) == 1) begin
+        if (hold_word[63:60] == 4'd0)
+          output_holds.push_back('{index: int'(hold_word[59:32]), cycles: int'(hold_word[31:0])});
+        else
+          residual_holds.push_back('{index: int'(hold_word[59:32]), cycles: int'(hold_word[31:0])});
+      end
+      $fclose(handle);
+      $display("case %s: pix_ready held at %0d words, res_valid at %0d",
+               name, output_holds.size(), residual_holds.size());
+    end
     $display("case %s: %0d commands, %0d residual words, %0d requests, %0d words, %0dx%0d",
              name, n_cmd, n_res, n_req, n_pix, width, height);
   endtask
@@ -250,7 +287,14 @@ module tawny_mc_extra_tb;
   longint last_beat = 0;
 
   int     cmd_index, res_index, req_index, pix_index;
+  int     cmd_limit;
   bit     sources_on = 1'b0;
+  int     output_hold_left = 0;
+  int     residual_hold_left = 0;
+  int     illegal_left = 0;
+  bit     illegal_offered = 1'b0;
+  int     stale_left = 0;
+  longint stale_next;
   int     req_waits = 0;
   int     pix_waits = 0;
   bit     held_req = 1'b0;
@@ -293,7 +337,10 @@ module tawny_mc_extra_tb;
 
     // sources
     if (rst_core_n && cmd_valid && cmd_ready) begin
-      cmd_index++;
+      if (illegal_offered)
+        illegal_left--;
+      else
+        cmd_index++;
       last_progress = cycle;
     end
     if (rst_core_n && res_valid && res_ready) begin
@@ -325,12 +372,26 @@ module tawny_mc_extra_tb;
         block = (pix_index % 48) / 8;
         if (pix_data !== pix_mem[pix_index]) begin
           block_errors[block]++;
+          mb_errors[pix_index / 48]++;
           fail($sformatf("output word %0d (macroblock %0d block %0d row %0d): got %016h expected %016h",
                          pix_index, pix_index / 48, block, pix_index % 8, pix_data, pix_mem[pix_index]));
         end
         store_output(pix_index, pix_data);
       end
       pix_index++;
+    end
+
+    // holds of the case
+    if (sources_on && output_holds.size() > 0 && pix_index >= output_holds[0].index) begin
+      output_hold_left = output_holds[0].cycles;
+      $display("cycle %0d: pix_ready low for %0d cycles at word %0d", cycle, output_hold_left, pix_index);
+      output_holds.pop_front();
+    end
+    if (sources_on && residual_holds.size() > 0 && res_index >= residual_holds[0].index) begin
+      residual_hold_left = residual_holds[0].cycles;
+      $display("cycle %0d: res_valid low for %0d cycles at residual word %0d, output word %0d",
+               cycle, residual_hold_left, res_index, pix_index);
+      residual_holds.pop_front();
     end
 
     // fabric, in request order with the beat spacing of each request
@@ -354,21 +415,35 @@ module tawny_mc_extra_tb;
       beats_left--;
       answering = beats_left > 0;
       last_progress = cycle;
+    end else if (stale_left > 0 && cycle + 1 >= stale_next) begin
+      ref_in_valid = 1'b1;
+      ref_in_tag = {INSTANCE, 2'b00, 4'($urandom)};
+      ref_in_data = {8{$urandom}};
+      stale_left--;
+      stale_next = cycle + 5;
     end else if (coin(20)) begin
       ref_in_valid = 1'b1;
       ref_in_tag = {INSTANCE + 2'd1, 6'($urandom)};
       ref_in_data = {8{$urandom}};
     end
     if (!cmd_valid || cmd_ready) begin
-      cmd_valid = sources_on && cmd_index < n_cmd && !coin(30);
-      cmd_data = cmd_valid ? cmd_mem[cmd_index] : {2{$urandom}};
+      illegal_offered = sources_on && illegal_left > 0;
+      cmd_valid = illegal_offered || (sources_on && cmd_index < cmd_limit && !coin(30));
+      if (illegal_offered)
+        cmd_data = {4'($urandom_range(15, 6)), 28'($urandom), $urandom};
+      else
+        cmd_data = cmd_valid ? cmd_mem[cmd_index] : {2{$urandom}};
     end
     if (!res_valid || res_ready) begin
-      res_valid = sources_on && res_index < n_res && !coin(30);
+      res_valid = sources_on && res_index < n_res && !coin(30) && residual_hold_left == 0;
       res_data = res_valid ? res_mem[res_index] : {2{$urandom}};
     end
     req_ready = !coin(45);
-    pix_ready = !coin(55);
+    pix_ready = !coin(55) && output_hold_left == 0;
+    if (output_hold_left > 0)
+      output_hold_left--;
+    if (residual_hold_left > 0)
+      residual_hold_left--;
   end
 
   // =========================================================================
@@ -421,6 +496,7 @@ module tawny_mc_extra_tb;
   task automatic play(string pass);
     logic [31:0] value;
     {cmd_index, res_index, req_index, pix_index} = '0;
+    cmd_limit = n_cmd;
     last_progress = cycle;
     sources_on = 1'b1;
     while (!(cmd_index >= n_cmd && res_index >= n_res && req_index >= n_req
@@ -448,6 +524,137 @@ module tawny_mc_extra_tb;
              pass, test_name, cycle, req_waits, pix_waits);
   endtask
 
+  // =========================================================================
+  // STATUS events
+  // =========================================================================
+  // Waits until the block has taken the commands up to cmd_limit and the
+  // illegal words, and the sink has taken `words` output words
+  task automatic drain(int words, string what);
+    last_progress = cycle;
+    while (!(illegal_left == 0 && cmd_index >= cmd_limit && pix_index >= words
+             && !answering && fetches.size() == 0)) begin
+      @(posedge clk_core);
+      if (cycle - last_progress > STUCK) begin
+        $display("BENCH FAIL: %s stuck with commands %0d/%0d, %0d illegal words left, words %0d/%0d",
+                 what, cmd_index, cmd_limit, illegal_left, pix_index, words);
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic send_stale(int count, int gap);
+    stale_next = cycle + gap;
+    stale_left = count;
+    while (stale_left > 0)
+      @(posedge clk_core);
+  endtask
+
+  // CMD_ERROR once more after its errors passed 0xFFFF
+  task automatic cmd_error_after_saturation();
+    logic [31:0] value;
+    int last_mb;
+    last_mb = n_cmd - 1;
+    while (cmd_mem[last_mb][63:60] != 4'h3)
+      last_mb--;
+    apb_write(A_IRQ_ENABLE, 32'h4);
+    {cmd_index, res_index, req_index, pix_index} = '0;
+    sources_on = 1'b1;
+
+    cmd_limit = 1;
+    drain(0, "PICTURE");
+    illegal_left = ILLEGAL_RUN;
+    drain(0, "illegal words");
+    cmd_limit = last_mb;
+    drain(48, "first macroblock");
+    repeat (STATUS_WAIT) @(posedge clk_core);
+    apb_read(A_STATUS, value);
+    if (value[2] !== 1'b1 || apb_irq !== 1'b1)
+      fail($sformatf("cmd_error: STATUS %08h, apb_irq %0b after %0d illegal words", value, apb_irq, ILLEGAL_RUN));
+
+    apb_write(A_STATUS, 32'h4);
+    apb_read(A_STATUS, value);
+    if (value[2] !== 1'b0 || apb_irq !== 1'b0)
+      fail($sformatf("cmd_error: STATUS %08h, apb_irq %0b after the clear", value, apb_irq));
+
+    illegal_left = 1;
+    cmd_limit = n_cmd;
+    drain(n_pix, "second macroblock");
+    repeat (STATUS_WAIT) @(posedge clk_core);
+    apb_read(A_STATUS, value);
+    if (value[2:0] !== 3'b100 || apb_irq !== 1'b1)
+      fail($sformatf("cmd_error: STATUS %08h, apb_irq %0b after one more illegal word, expected CMD_ERROR alone",
+                     value, apb_irq));
+    apb_read(A_DROP_COUNT, value);
+    if (value !== 32'h0)
+      fail($sformatf("cmd_error: DROP_COUNT %08h", value));
+    apb_read(A_MB_COUNT, value);
+    if (value[15:0] !== 16'(n_pix / 48))
+      fail($sformatf("cmd_error: MB_COUNT %0d, expected %0d", value[15:0], n_pix / 48));
+    $display("cmd_error: %0d illegal words, then one more after the clear, done at cycle %0d",
+             ILLEGAL_RUN, cycle);
+  endtask
+
+  // STALE after a short core reset, with the reset walked in sub-ns steps
+  // over seven APB periods, which spans the status handshake
+  task automatic stale_after_core_reset();
+    logic [31:0] value;
+    logic [31:0] status_after;
+    real step;
+    int  earlier, later, length, gap, lost;
+    int  expected;
+    step = 7.0 * apb_ns / RESET_TRIALS;
+    lost = 0;
+    expected = 0;
+    apb_write(A_STATUS, 32'h7);
+    apb_write(A_IRQ_ENABLE, 32'h2);
+
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      bit good;
+
+      // stale beats, then the clear
+      earlier = $urandom_range(12, 3);
+      send_stale(earlier, 2);
+      expected += earlier;
+      repeat (STATUS_WAIT) @(posedge clk_core);
+      apb_read(A_STATUS, value);
+      if (value[1] !== 1'b1)
+        fail($sformatf("stale trial %0d: STATUS %08h after %0d stale beats", trial, value, earlier));
+      apb_read(A_DROP_COUNT, value);
+      if (value !== {16'(expected), 16'h0})
+        fail($sformatf("stale trial %0d: DROP_COUNT %08h, expected %0d stale beats", trial, value, expected));
+      apb_write(A_STATUS, 32'h2);
+      apb_read(A_STATUS, value);
+      if (value[1] !== 1'b0 || apb_irq !== 1'b0)
+        fail($sformatf("stale trial %0d: STATUS %08h, apb_irq %0b after the clear", trial, value, apb_irq));
+
+      // core reset, then a few stale beats soon after its release
+      length = 4 + trial % 3;
+      #(trial * step);
+      rst_core_n = 1'b0;
+      repeat (length) @(posedge clk_core);
+      #(0.3);
+      rst_core_n = 1'b1;
+      gap = $urandom_range(12, 5);
+      later = $urandom_range(3, 1);
+      send_stale(later, gap);
+      expected = later;
+
+      repeat (STATUS_WAIT) @(posedge clk_core);
+      apb_read(A_STATUS, status_after);
+      good = status_after[2:0] === 3'b010 && apb_irq === 1'b1;
+      apb_read(A_DROP_COUNT, value);
+      if (value !== {16'(expected), 16'h0})
+        fail($sformatf("stale trial %0d: DROP_COUNT %08h, expected %0d stale beats", trial, value, expected));
+      if (!good) begin
+        lost++;
+        fail($sformatf("stale trial %0d: STATUS %08h, apb_irq %0b after %0d stale beats (reset of %0d cycles %0.3f ns after the read)",
+                       trial, status_after, apb_irq, later, length, trial * step));
+      end
+    end
+    $display("stale: %0d of %0d core resets lost STATUS.STALE, APB clock %0.1f ns, done at cycle %0d",
+             lost, RESET_TRIALS, apb_ns, cycle);
+  endtask
+
   initial begin
     #(2_000_000.0);
     $display("BENCH FAIL: watchdog at cycle %0d", cycle);
@@ -471,7 +678,12 @@ module tawny_mc_extra_tb;
     rst_core_n = 1'b1;
     wait_configured();
     apb_write(A_CTRL, 32'h1);
-    play("power-up pass");
+    if (test_name == "status_events") begin
+      cmd_error_after_saturation();
+      stale_after_core_reset();
+    end else begin
+      play("power-up pass");
+    end
 
     // core reset alone, then the same stream again from its picture start
     if (test_name == "gmc_first_after_reset") begin
@@ -489,6 +701,8 @@ module tawny_mc_extra_tb;
     end
 
     if (errors != 0) begin
+      foreach (mb_errors[m])
+        $display("macroblock %0d: %0d output words differ", m, mb_errors[m]);
       for (int b = 0; b < 6; b++)
         if (block_errors[b] != 0)
           $display("block %0d: %0d output words differ", b, block_errors[b]);
