@@ -149,7 +149,8 @@ includes the pass-through cycles of the instances to the west.
 The latency limit equals the reset value of ``RETURN_QUIET``, 512 core
 cycles. After a core reset of one instance, its fetch generator waits that
 long before its first request, so every beat of a request issued before the
-reset has arrived and been dropped as stale. If the SoC's fabric cannot
+reset has arrived and been dropped as stale. Each such beat sets
+``STATUS.STALE``, however the core reset fell in the status handshake. If the SoC's fabric cannot
 meet 512 cycles, software must write its worst-case latency into
 ``RETURN_QUIET`` before any core reset. The register keeps its value
 through a core reset. A beat that breaks the interval or gap rules can find
