@@ -384,15 +384,19 @@ set out [open $report a]
 puts $out "setup: endpoints under $setup_margin ps at SS, hold floor [format %.1f [expr {$hold_floor * 1e12}]] ps"
 
 # Slack at an endpoint that may also be an output port or an SRAM bus pin,
-# which the 10 ps margin reaches (ref_out_data, wdata_in)
+# which the 10 ps margin reaches (ref_out_data, wdata_in). An endpoint can
+# end paths of several groups, and the first one returned is not always
+# the worst: the slot registers of the reference capture end clk_core paths
+# and the maximum-delay paths from inst_id, and in run V9a the latter's
+# 142.8 ps hid -7.0 ps in clk_core.
 proc end_slack {name delay} {
     set to [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $to] == 0} { set to [get_pins -quiet $name] }
     if {[llength $to] == 0} { set to [get_ports -quiet $name] }
     if {[llength $to] == 0} { error "eco.tcl: no pin or port $name" }
-    set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 -to $to]
+    set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 -group_path_count 1000 -to $to]
     if {[llength $ends] == 0} { return 1.0 }
-    return [[lindex $ends 0] slack]
+    return [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
 }
 
 # Cells of a path from its endpoint back (a path lists its pins from the
