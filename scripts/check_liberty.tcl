@@ -265,7 +265,10 @@ foreach clock [all_clocks] {
     set clock_name [get_name $clock]
 
     # Input to register: setup = data - clock + setup time,
-    # hold = clock - data + hold time, the largest over the paths
+    # hold = clock - data + hold time, the largest over the paths. Paths
+    # come in slack order, which a maximum delay that ignores the clock
+    # sets apart from this order, so every endpoint of the cone is read
+    # (ten a group left inst_id 16.7 ps short at TT in run V9).
     set_input_delay 0 -clock $clock $inputs
     foreach port $inputs {
         set name [get_full_name $port]
@@ -273,7 +276,7 @@ foreach clock [all_clocks] {
         if {$clock_name ni $clocks} continue
         foreach edge {rise fall} {
             foreach end [find_timing_paths -${edge}_from $port -to $ends -path_delay min_max \
-                             -group_path_count 10] {
+                             -group_path_count [expr {max(10, [llength $ends])}]] {
                 if {!([$end is_check] || [$end is_path_delay])} continue
                 set target [$end target_clk]
                 if {$target eq "NULL" || [get_name $target] ne $clock_name} continue
