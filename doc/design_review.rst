@@ -313,3 +313,31 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | change failed the frozen check (11 layer |          |                                            |                      |
    |     | items on run V8's database).             |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 46  | The row fetch reserved an output queue   | Serious  | The entry is reserved, and its credit      | avg_backpressure run |
+   |     | entry only at the op that completes a    |          | awaited, at the op that writes the first   | of the corner-case   |
+   |     | row's record. With eight finished rows   |          | part of a record. The workload stays at    | bench                |
+   |     | waiting behind a low pix_ready or        |          | 186 cycles.                                |                      |
+   |     | missing residuals, the first prediction  |          |                                            |                      |
+   |     | of a bidirectional or dual-prime row     |          |                                            |                      |
+   |     | wrote its samples into the head entry    |          |                                            |                      |
+   |     | (release 1.2 and the 1.3 candidate).     |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 47  | STATUS bits rose only when a snapshot's  | Serious  | The status word carries one event bit per  | status_events runs   |
+   |     | count exceeded the previous one, so a    |          | kind, and the request, acknowledge         | at 5.0 and 13 ns,    |
+   |     | count cleared by a core reset or held at |          | synchronizer and event bits are reset only | status-crossing-sim  |
+   |     | 0xFFFF set no bit, and the core reset    |          | by the APB reset, released in the core     |                      |
+   |     | cleared the core side of the status      |          | domain.                                    |                      |
+   |     | handshake while the register file could  |          |                                            |                      |
+   |     | be sampling the holding register.        |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 48  | The routed ECO read an endpoint's slack  | Serious  | The ECO takes the least slack over every   | Run V9: -7.0 to      |
+   |     | from the first path group returned, and  |          | group of the endpoint.                     | +32.6 ps on the same |
+   |     | the slot registers' maximum-delay paths  |          |                                            | endpoint             |
+   |     | from inst_id hid a clk_core setup miss   |          |                                            |                      |
+   |     | of 7.0 ps (run V9a).                     |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 49  | check-liberty read an input's block arcs | Minor    | The check reads one path for every         | Run V9, every arc    |
+   |     | from ten paths a group in slack order,   |          | endpoint of the input's cone.              | within 2.8 ps        |
+   |     | and failed inst_id by 16.7 ps at TT      |          |                                            |                      |
+   |     | although the model was right (run V9).   |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -91,7 +91,7 @@ row keeps its return path while any one instance is held in reset.
 The bus between neighbours is budgeted at 330 ps on each side, with at
 most 20 ps between the ``clk_core`` pins of neighbouring instances. The
 two-instance check of the hand-off (section 6) covers this joint at SS and
-FF. On the views of the final database of run V7 it leaves the slacks
+FF. On the views of the final database of run V9 it leaves the slacks
 below, the worse of the east instance's clock 20 ps late and 20 ps early.
 
 .. table:: Two-instance check, 20 ps between the clock pins
@@ -99,8 +99,8 @@ below, the worse of the east instance's clock 20 ps late and 20 ps early.
    ======  ==========  ==========
    Corner  Setup       Hold
    ======  ==========  ==========
-   SS      +140.2 ps   +328.2 ps
-   FF      +491.2 ps   +155.5 ps
+   SS      +60.5 ps    +397.4 ps
+   FF      +463.2 ps   +193.2 ps
    ======  ==========  ==========
 
 The fabric's own drive into instance 0 must meet the ``ref_in_*`` input
@@ -216,22 +216,21 @@ chip. The clocks are listed below.
 
 The chip's tree balances the row against the block's insertion delay from
 the ``clk_core`` pin to its sinks, which is listed below. It was measured
-with extracted parasitics on the final database of run V7 (``make
+with extracted parasitics on the final database of run V9 (``make
 check-clock``), with the BUFx4 driver of the constraints on the pin. The
 TT corner was not measured by that check. Sign-off's own measure gives a
-mean latency of 283.6 ps at SS, 217.3 ps at TT and 183.6 ps at FF (run
-V7). The SRAM clock pins arrive at 284.2 to 320.3 ps at SS, where an SRAM
-write clock is the latest sink; at FF the latest sinks are registers of
-the return capture banks. Both corners meet the block's targets of 350 ps
-and 80 ps.
+mean latency of the port registers of 279.2 ps at SS, 214.7 ps at TT and
+182.1 ps at FF (run V9). The SRAM clock pins arrive at 270.2 to 303.9 ps
+at SS, and the latest sinks are registers. Both corners meet the block's
+targets of 350 ps and 80 ps.
 
-.. table:: Clock arrival at the sinks from the clk_core pin (run V7)
+.. table:: Clock arrival at the sinks from the clk_core pin (run V9)
 
    ======  =============  ===========  ========
    Corner  Earliest sink  Latest sink  Spread
    ======  =============  ===========  ========
-   SS      264.6 ps       320.3 ps     55.7 ps
-   FF      167.6 ps       216.0 ps     48.5 ps
+   SS      259.8 ps       323.6 ps     63.9 ps
+   FF      168.4 ps       223.1 ps     54.7 ps
    ======  =============  ===========  ========
 
 ``clk_apb`` is asynchronous to ``clk_core``. ``rst_core_n`` and
@@ -258,17 +257,17 @@ drops add.
 
 The block's power on the sustained workload of the verification plan,
 in functional mode at 943 ps and at the typical corner, and the static
-drop at that power are listed below (run V7).
+drop at that power are listed below (run V9).
 
-.. table:: Power and IR drop (run V7)
+.. table:: Power and IR drop (run V9)
 
    ==========================  ======================
    Figure                      Value
    ==========================  ======================
-   Total power                 46.5 mW
-   SRAMs                       21.5 mW
-   Clock                       8.8 mW
-   Static IR drop              0.77% (5.37 mV)
+   Total power                 47.05 mW
+   SRAMs                       21.45 mW
+   Clock                       9.15 mW
+   Static IR drop              1.25% (8.77 mV)
    ==========================  ======================
 
 Each of the eight SRAMs is taken at 1.5 mW on top of the clock energy in
@@ -278,14 +277,13 @@ bound from above.
 5 Scan
 ======
 
-The block has 16 scan chains, which hold 15,288 scan cells (run V7):
-1,009 or 1,010 on each of chains 0 to 14 and 151 on chain 15. Release
-1.3 adds no register to the RTL, and its 144 spare flip-flops (section
-7.1) are on no chain.
+The block has 16 scan chains, which hold 15,246 scan cells (run V9):
+1,007 or 1,008 on each of chains 0 to 14 and 134 on chain 15. The 144
+spare flip-flops (section 7.1) are on no chain.
 Chain 15 holds the APB-domain flip-flops and is shifted by ``clk_apb``,
 and chains 0 to 14 hold the core's and are shifted by ``clk_core``. In
 shift mode both clocks run at 10 ns (100 MHz), ``scan_en`` and
-``scan_mode`` are high, every clock gate is open and both reset
+``scan_mode`` are high, every clock gate is open and the reset
 synchronizers are bypassed. The shift constraints give every synchronous
 port 3.5 ns of input and output delay, and the resets may change only
 while the clocks are stopped. The scan ports are listed below.
@@ -306,7 +304,7 @@ The chain lengths follow from scan insertion and are delivered with the
 netlist. The order within a chain is set after the clock tree, so that
 neighbours on a chain share a clock branch wherever possible, and is
 delivered with the netlist as well. A shift simulation of the final
-netlist passed through all 16 chains at 10 ns (run V7). Each ``scan_out``
+netlist passed through all 16 chains at 10 ns (run V9). Each ``scan_out``
 port has a buffer of its own next to its pin, and no functional output
 shares a net with it.
 
@@ -341,14 +339,10 @@ recorded in ``runs/``.
 The Liberty views are written one corner per session, from the functional
 constraints without ``set_driving_cell``, ``set_load`` and port delays, so
 that no driver delay enters the arcs and the chip times its own drivers.
-The views of release 1.2 and their checks were built from the final
-database of run V7. Release 1.3 is not yet signed off, and its views are
-built from the final database of its release run once one passes. Apart
-from the REVISION register, release 1.3 keeps the function, clocks,
-outline and pin map of release 1.2, and the figures in these notes that
-name run V7 were measured on release 1.2. The results are
-recorded in ``runs/``, and the sign-off state of the block is stated in
-the README.
+The views of release 1.3 and their checks were built from the final
+database of its release run V9. Release 1.3 keeps the clocks, outline
+and pin map of release 1.2. The results are recorded in ``runs/``, and
+the sign-off state of the block is stated in the README.
 
 6.2 What the models leave out
 -----------------------------
@@ -361,8 +355,8 @@ The models leave out or approximate the points below:
   power and drop in section 4.
 * The Liberty views model functional mode only, with ``scan_en`` and
   ``scan_mode`` low. Shift timing is given by the shift constraints.
-* In the Liberty check on the final database of run V7, every setup, hold
-  and clock-to-output arc matched the block within 3.0 ps at SS, TT and
+* In the Liberty check on the final database of run V9, every setup, hold
+  and clock-to-output arc matched the block within 2.8 ps at SS, TT and
   FF, against a limit of 10 ps.
 
 7 Spare cells, revision register and metal-only changes
@@ -426,7 +420,7 @@ before global placement, except that the flip-flops get ``dont_touch`` at
 the end of the tree stage. Every later stage keeps their master, place
 and tie connections. Utilization and power reports list them apart, as
 spare. On the sustained workload they take 0.19 mW, all of it in the
-clock pins of the spare flip-flops (run V8).
+clock pins of the spare flip-flops (run V9).
 A fix through a spare 30 um away costs 59 to 94 ps at SS against a direct
 connection (*Tawny-MC block specification*, section 10.3).
 

@@ -55,6 +55,10 @@ clock tree use ideal clocks.
    V8   4993535   global route  +0.1       0           +11.4 FF    0         n/a        n/a            V8_release_1_3_attempt.rst
    V8   4993535   sign-off      +12.0      0           +8.8 FF     0         0          12,885 cells   V8_release_1_3_attempt.rst
    Q1   711f4c8   metal change  +12.0      0           +8.8 FF     0         0          12,885 cells   Q1_metal_rev1_trial.rst
+   V9   6c957fd   clock tree    -1.7       -2.3        +11.6 FF    n/a       n/a        n/a            V9_release_1_3.rst
+   V9   6c957fd   global route  -1.0       -1.7        +12.0 FF    0         n/a        n/a            V9_release_1_3.rst
+   V9a  a357d1e   sign-off      -7.0       -22.6       +5.2 FF     0         0          12,868 cells   V9_release_1_3.rst
+   V9   dad3d88   sign-off      +9.6       0           +5.2 FF     0         0          12,868 cells   V9_release_1_3.rst
    ===  ========  ============  =========  ==========  ==========  ========  =========  =============  ==========================
 
 Area is standard-cell area after synthesis; the SRAMs add 2,247 um2.
@@ -66,6 +70,10 @@ registers' clock window. Run Q1 tried metal revision 1 on run V8's
 database; its sign-off failed on the clock window that it keeps from run
 V8, on a configuration fault in ``[frozen]`` and on its missing record
 row.
+Run V9, the release run of release 1.3 with the repaired RTL, shares its
+stages up to detailed routing with V9a, whose sign-off failed on setup
+at four endpoints that the routed ECO misread; V9 ran again from the ECO
+with that mended and ended in ``SIGNOFF PASS``.
 From the clock tree on, area is the design area that the flow reports
 (standard cells, taps and SRAMs), and hold is the worst hold slack at the
 corner named. The placed database of run P2 gives 15,251 um2 on that
