@@ -223,7 +223,9 @@ run V7. A clean clone of 711f4c8, which adds the spare stage to the
 placement that CI runs, passed in 47.7 minutes on 3 and 3 threads at low
 priority beside the 12-thread detailed routing of run Q1, and one of
 a357d1e in 19.1 minutes on 3 and 3 threads at low priority beside the
-12-thread sign-off of run V9a. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
+12-thread sign-off of run V9a. A clean clone of 9df6180 with an empty HOME
+passed it in 13.0 minutes with the default counts on an otherwise idle
+machine. The flow pins 12 threads (`NUM_CORES` in the Makefile); a run
 repeats exactly only at the same count. Other targets:
 
 | Target | Result |
