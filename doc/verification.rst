@@ -160,3 +160,36 @@ A case may add ``hold.hex``, whose words are laid out as follows.
                            ``apb_irq`` must be set and DROP_COUNT must show the
                            new beats (also with ``+apb_ns=13``)
    ======================  ===========================================================
+
+4 Status handshake under resets
+===============================
+
+The status handshake of the register file is also simulated alone
+(``make status-crossing-sim``, Icarus), because the checks below need its
+internal registers. The bench wires ``tmc_apb_regs`` with the three reset
+synchronizers as the top level does, adds a core-domain source of drop,
+stale and command-error events whose counts the core reset clears, and
+reads STATUS, DROP_COUNT and MB_COUNT over APB throughout. At ``clk_core``
+943 ps and ``clk_apb`` 5.0 and 13.1 ns it applies 360 core resets of 4 to
+6 cycles, whose start is stepped by 0.105 and 0.275 ns across more than
+one transfer period, then 16 APB resets of 4 to 10 APB cycles, a third of
+them with a core reset inside, and a case with saturated counts.
+
+.. table:: Checks of the status handshake simulation
+
+   ====================================  ==========================================
+   Check                                 Fails when
+   ====================================  ==========================================
+   Holding register stable               ``status_hold_core`` changes between the
+                                         rise of the request and the snapshot
+   Four-phase order                      a request or acknowledge moves out of
+                                         order, or two transfers are in flight
+   Events                                an event after the status reset's release
+                                         leaves its STATUS bit clear, or a bit is
+                                         set with no event
+   Read data                             a read differs from the snapshot loaded
+   Age of a read                         over 13 ``clk_apb`` plus 13 ``clk_core``
+                                         cycles
+   Age of a STATUS bit                   over 12 ``clk_apb`` plus 14 ``clk_core``
+                                         cycles after its event
+   ====================================  ==========================================
