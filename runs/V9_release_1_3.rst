@@ -116,7 +116,13 @@ Shift-mode setup is +114.3 ps at SS. The worst hold at FF is the scan
 path from ``u_gmc_warp.g_lanes[3].lane_pos_x[7]`` to the SI pin of
 ``u_row_fetch.bank_words[1][1]``. The ECO's own extraction read +9.7 ps
 at FF after its hold swaps, and the final report and sign-off read
-+5.2 ps; the difference was not traced. The aim of +10 ps is missed.
++5.2 ps. The capture register hangs on ``clknet_leaf_0_clk_core_regs``,
+whose leaf buffer takes 44.6 ps at FF in sign-off's path, and that is the
+net to which the ECO moved ``quiet_count[6]``. The ECO weighs a move
+against the moved register's own four slacks, not against those of the
+other loads of the net that it joins, and the extra load and the
+rerouted net make them later. That is the likely cause; no trial
+confirmed it. The aim of +10 ps is missed.
 
 ``signoff run --release`` on the same clone, with an output folder of its
 own, took about 15 minutes::

@@ -86,8 +86,12 @@ The aims that release 1.2 set for margin are not sign-off bars. Release
 Hold at FF is set by the scan path from
 `u_gmc_warp.g_lanes[3].lane_pos_x[7]` to the scan pin of
 `u_row_fetch.bank_words[1][1]`. The ECO's own extraction read +9.7 ps
-there after its hold swaps, and the final report and sign-off read
-+5.2 ps; the difference was not traced. Every input port is at least
+at FF after its hold swaps, and the final report and sign-off read
++5.2 ps. The capture register hangs on `clknet_leaf_0_clk_core_regs`, the
+leaf net to which the ECO moved the port register `quiet_count[6]`; the
+ECO weighs a move against the moved register's own slacks, not those of
+the other loads of the net that it joins. That is the likely cause, not
+confirmed by a trial. Every input port is at least
 +24.3 ps at FF (`make report-port-hold`). Setup at SS ends at +9.6 ps on
 the reference capture's slot registers after the ECO's SLVT swaps.
 
