@@ -341,3 +341,10 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | and failed inst_id by 16.7 ps at TT      |          |                                            |                      |
    |     | although the model was right (run V9).   |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 50  | The routed ECO's port register move      | Minor    | Open: weigh the move's extra load and      | None yet; likely     |
+   |     | checks the moved register's four slacks  |          | rerouting against the hold of the net's    | cause, not confirmed |
+   |     | but not the other loads of the leaf net  |          | other loads, or run the hold swaps after   | by a trial           |
+   |     | it joins. In run V9 a register on that   |          | the move.                                  |                      |
+   |     | net ended at +5.2 ps hold at FF where    |          |                                            |                      |
+   |     | the ECO had read +9.7 ps.                |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
