@@ -218,6 +218,25 @@ pin's direction, use, layers and shapes equal.
    Starting utilization            47.9%            48.4%            48.3%
    ==============================  ===============  ===============  ===============
 
-Not done in this run: the metal-only stage on this database (its
-qualification stays open), and a rebuild from a second clone to show that
-the figures repeat.
+7 Rebuild
+=========
+
+A second clean clone, of e07d4e8 (documents and the ``check-liberty``
+script after dad3d88), with an empty ``build/`` and HOME, ran ``make
+signoff`` at 12 threads in one pass: 1 h 43 min of wall clock for every
+stage, sign-off and the own checks. Global routing gave the same 674,381
+um and slacks, the ECO made the same moves and swaps, and the final
+report read the same +9.6 ps and +5.2 ps. Sign-off ended in ``SIGNOFF
+PASS`` with 29 checks, its ``record`` check comparing all 18 figures with
+the ``runs/signoff.csv`` that run V9 wrote::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tawny_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed, ``check-clock`` with the same 323.6 and 63.9 ps at
+SS and ``status-crossing-sim`` with the same counts. The synthesized
+netlists differ only in the source paths that they carry, which is why
+the databases' checksums differ from run V9's.
+
+Not done: the metal-only stage on this database, whose qualification
+stays open.

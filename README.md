@@ -146,9 +146,12 @@ routed ECO moved the one port register that lay 38.9 ps from the mean
 
 Release 1.3 is rebuilt from its own commit: a clean clone with `build/`
 empty or a link to an empty folder, and `make signoff` at the Makefile's
-12 threads, took 1 h 27 min to the first verdict on this machine in run
-V9a. A second clean rebuild to show that the figures repeat has not been
-made for release 1.3.
+12 threads. A clean clone of e07d4e8, which changes only documents and
+the `check-liberty` script after dad3d88, laid out so with an empty HOME
+ran every stage, sign-off and the own checks in 1 h 43 min (30.6 GB at
+most) and ended in `SIGNOFF PASS` with 29 checks, its `record` check
+finding all 18 figures of `runs/signoff.csv` unchanged, and every own
+check passing with run V9's figures.
 
 Open items of release 1.3:
 
