@@ -348,3 +348,12 @@ plan* or by the flow stage, and the results are recorded in ``runs/``.
    |     | net ended at +5.2 ps hold at FF where    |          |                                            |                      |
    |     | the ECO had read +9.7 ps.                |          |                                            |                      |
    +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
+   | 51  | An APB reset pulse shorter than the four | Minor    | None needed within the specification: no   | A trial copy of the  |
+   |     | APB cycles that interface section 2.1    |          | snapshot is taken, the holding register    | status handshake     |
+   |     | asks for can end before status_seen is   |          | carries no event, and the handshake        | simulation; no run   |
+   |     | cleared at an APB edge, while the core   |          | recovers by itself. The four-cycle rule    | of the project       |
+   |     | side is already released, so the core    |          | stands.                                    |                      |
+   |     | completes a handshake that the register  |          |                                            |                      |
+   |     | file never saw (3 of 10 pulses of 0.4 ns |          |                                            |                      |
+   |     | at a 13.1 ns APB clock).                 |          |                                            |                      |
+   +-----+------------------------------------------+----------+--------------------------------------------+----------------------+
